@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any RTL by readers who had only the requirements and the
+plan, and later a second time from the same two documents. Each finding below was shown
+with a concrete failing case. The fix is in the specification (``doc/plan.rst``) or the
+interface notes. The last column names the bench run (``+test=NAME`` of
+``designs/efa_top.json``), flow run or script that covers the case, and its state at the
+commit named in ``runs/``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Partitions have no identity, so a load or drain addressed by slot is taken by all
+       eight and drains collide.
+     - high
+     - 3-bit target on the spine; each station raises ``bc_valid`` only at the addressed
+       partition for load and drain.
+     - random, short
+   * - 2
+     - A clock-gate enable of pairs, table, BIST and drain only leaves every partition
+       gated after batch 1, so batch 2's start and loads are lost. The enable is X after
+       reset in four-state simulation.
+     - high
+     - Enable is reset OR any valid op in the port register OR anything in flight; valid
+       bits and slot flags on the free clock.
+     - short; four-state reset run
+   * - 3
+     - Single-port SRAMs are read every cycle; a table write or a TAP BIST in a j-packet
+       loses reads and sets false fail bits.
+     - high
+     - One owner at a time; loader and BIST only with no batch open and partitions idle;
+       SLVERR or refusal otherwise; BIST clears ``table_valid``.
+     - conflicts, bist
+   * - 4
+     - A divider flop reset by ``rst_n`` cuts an axi_clk pulse and stops AXI during a core
+       reset.
+     - high
+     - Toggle and ICG on the core tree; the toggle runs through a reset of either domain.
+     - reset_core, reset_axi
+   * - 5
+     - Writes during a core reset are answered OKAY and lost; an AXI reset leaves the core's
+       grid index stale; a batch started in an AXI reset copies defaults.
+     - high
+     - SLVERR for core-side writes in a core reset; grid index and half point in the AXI
+       domain; ``s_ready`` low for a first beat during an AXI reset.
+     - reset_core, reset_axi
+   * - 6
+     - Core insertion delay of a 380 ps trunk and a 250 ps partition tree exceeds 600 ps.
+     - high
+     - Trunk at most 320 ps in SLVT BUFx12f; partition tree at most 260 ps.
+     - insertion-delay script (not built yet)
+   * - 7
+     - A flop divider clocked at the partitions' arrival puts axi_clk 790 ps after the pin.
+     - high
+     - axi_clk from an ICG on the core tree.
+     - insertion-delay script (not built yet)
+   * - 8
+     - Saturation is not visible at the ports, so a clipped force looks valid.
+     - medium
+     - ``sat`` in ``res_data[120]`` and ``m_data[127]``, sticky copy in ``STATUS``.
+     - directed
+   * - 9
+     - Results in flight are lost when ``m_ready`` is low; drains read before the last
+       pairs are summed.
+     - medium
+     - Drains travel the pair pipeline; result buffer at least the round trip; drains
+       against credits.
+     - overflow_one_j
+   * - 10
+     - eps^2 and the force scale have no path into the partitions.
+     - medium
+     - The start op carries them.
+     - random
+   * - 11
+     - The top's grid share of the IR budget is too small for the planned density.
+     - medium
+     - 0.4% partition and 2.6% top at 1.25 times; M8 and M9 straps sized for it.
+     - IR script (not built yet)
+   * - 12
+     - Adding 3 mW per macro on top of its Liberty power counts it twice.
+     - medium
+     - No extra macro power in sign-off; the IR script sets exactly 3 mW per macro.
+     - IR script (not built yet)
+   * - 13
+     - An outline sized at 53% from synthesized area ends above 55% after routing.
+     - medium
+     - Outline from the first synthesis with the measured growth.
+     - floorplan check script
+   * - 14
+     - The pipeline's multipliers suggest about 40,000 cells per partition, not 29,000.
+     - medium
+     - Count at the first synthesis, set N_I, correct the planned size.
+     - first synthesis (plan, Size)
+   * - 15
+     - Throughput counted from accumulator writes reads 7.99 pairs per cycle.
+     - low
+     - The figure counts pairs per j accepted over the j-packet's window.
+     - workload
+   * - 16
+     - Read registers in the pin channels would split the one-cycle read and steer.
+     - low
+     - Channels hold the address drivers and the first mux level only.
+     - placed timing
+   * - 17
+     - At abs(d) = 0.5 a 16-bit weight reads 0 instead of 1.0.
+     - low
+     - 17-bit weights, clamp to cell 9 with weight 65536.
+     - directed
+   * - 18
+     - 64 BIST fail bits and 8 busy bits do not fit the westward bus.
+     - low
+     - BIST status read by a drain; busy ORed along the spine.
+     - bist
+   * - 19
+     - A 17 x 17 multiply does not fit one stage at SS.
+     - low
+     - Two stages per multiply, latency kept at 22 or fewer.
+     - placed timing
+   * - 20
+     - Eight pairs per cycle hold only inside a j-packet.
+     - low
+     - The rate is stated for the j-packet and the overhead is given.
+     - workload
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The correction from the table is for unit mass but was never multiplied by m_j. At
+       d = (-0.5, 0, 0), where the periodic force is zero, m = 2 gave 4 and m = 0 gave -4.
+       A model written from the same plan repeats the error.
+     - high
+     - The correction is added to d (r^2 + eps^2)^(-3/2) first and the sum is multiplied
+       by the mass (plan, Merge and accumulation).
+     - directed (mass case, compared with float64 in the model's self-test)
+   * - 22
+     - With both resets asserted and the toggle held in reset, axi_clk has no edges, so
+       the register file never sees its reset.
+     - high
+     - The toggle runs freely and is cleared by one pulse when both resets become
+       asserted; power-up reset at least 16 core cycles.
+     - every run's power-up; four-state reset run
+   * - 23
+     - An asynchronously asserted core reset changes loader flops inside the setup window
+       of the running AXI state machine.
+     - high
+     - Core and AXI resets are both synchronized in assertion and release; every register
+       resets synchronously.
+     - reset_core; crossings check
+   * - 24
+     - A table write answered OKAY can be lost in the far columns when a core reset comes
+       while it travels the spine.
+     - high
+     - OKAY only after the write reached the farthest column's SRAMs; SLVERR and no index
+       advance if a core reset comes first.
+     - reset_core
+   * - 25
+     - Port budgets taken from the ``clk`` pin fail by up to 600 ps of insertion delay.
+     - medium
+     - Budgets count from the mean clock arrival at the block's registers; the interface
+       notes say so, and the hand-off constraints will give the latency per corner.
+     - sign-off sdc and timing checks; hand-off SDC (not built yet)

@@ -1,0 +1,405 @@
+=========================================
+Tomintoul-EFA: specification and plan
+=========================================
+
+The Ewald-corrected force array (EFA) computes gravitational forces for one batch of a
+tree-code walk. The host loads up to 8 x N_I i-particles and then streams j-particles.
+Every j-particle is broadcast to eight identical partitions (``efa_part``), each of which
+holds N_I i-particles and computes one pair per cycle. The array therefore computes eight
+pairs per cycle and takes one j-particle every N_I cycles. Each pair adds the Newtonian
+force and a periodic (Ewald) correction, read from a table of 11 x 11 x 11 grid points and
+interpolated trilinearly, into a fixed-point accumulator. At the end of the batch the
+accumulated forces are returned, one beat per i-particle.
+
+The design is built in ASAP7 and signed off at SS 0.63 V 100 C for setup, with hold at SS
+and FF, and 5% on-chip variation. The core clock is 1.063 GHz (0.941 ns).
+
+N_I is fixed in ``rtl/efa_pkg.sv``. Its value and the reason for it are given under
+`Size`_.
+
+Ports and registers seen by a user of the block are specified in the interface notes
+(``doc/interface.rst``). This document holds the arithmetic, the partition's operations,
+the pipeline, the clocking, resets and the physical plan.
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - value
+   * - coordinate x, y, z
+     - unsigned 32 bits
+     - X / 2^32 of the box side (box side = 1)
+   * - mass m
+     - unsigned 32 bits
+     - M / 2^32 (mass unit of the batch)
+   * - softening eps^2
+     - unsigned 32 bits (register ``EPS2``)
+     - E / 2^40 (box side squared)
+   * - force scale S
+     - signed 6 bits, -32 to 31 (register ``SCALE``)
+     - each pair's force is multiplied by 2^S
+   * - table component
+     - signed 16 bits
+     - C / 2^12
+   * - interpolation weight
+     - unsigned 17 bits, 0 to 65536
+     - W / 2^16 (one integer bit, so that 1.0 is exact)
+   * - accumulator and result component
+     - signed 40 bits, saturating
+     - F / 2^16
+
+The force on i-particle i is
+
+    f_i = sum over j of 2^S * m_j * ( d / (|d|^2 + eps^2)^(3/2) + c(d) )
+
+where d is the minimum-image displacement from i to j (j minus i, each component in
+[-0.5, 0.5)) and c(d) is the Ewald correction for unit mass, G = 1 and a box of side 1.
+Both terms are multiplied by the j-particle's mass. A pair with d = 0 and eps^2 = 0 adds
+nothing.
+
+Reduced-precision floating point
+--------------------------------
+
+The Newtonian branch and the merge use a float of sign, a signed exponent e and a 17-bit
+mantissa m with m[16] = 1, worth (-1)^sign * m * 2^(e - 16), or zero (a flag). There is
+no NaN, infinity or denormal. Every operation rounds by truncation of the magnitude. In
+hardware the exponent is 10 bits, two's complement; the ranges below never leave -512 to
+511.
+
+The operations are defined exactly as follows (Python integer arithmetic; ``>>`` is a
+floor shift, ``bit_length`` the position of the leading one).
+
+``norm(x, e0)``
+    The float nearest below |x| * 2^e0 for an integer x. Zero if x = 0. Otherwise
+    L = bit_length(|x|), m = |x| >> (L - 17) when L > 17, else |x| << (17 - L), and
+    e = e0 + L - 1. The sign is that of x.
+
+``mul(a, b)``
+    Zero if either is zero, else norm(a.m * b.m, a.e + b.e - 32) with sign a.sign xor b.sign.
+
+``add(a, b)``
+    If one is zero, the other. Otherwise let a be the operand with the larger exponent
+    (either one when they are equal), k = a.e - b.e, and shift b's mantissa right by k with
+    truncation (zero when k >= 17). Form the signed integer
+    s = (+/-)a.m + (+/-)(b.m >> k) with the operands' signs. The result is
+    norm(s, a.e - 16), zero when s = 0.
+
+``rsqrt3(s)``
+    (s)^(-3/2) for a positive float s, by table and linear interpolation. Let p = s.e & 1
+    and h = s.e >> 1 (floor), so that s = q * 2^(2h) with q in [1, 4). The table index is
+    i = 64 * p + m[15:10] (7 bits) and the fraction is f = m[9:0]. Two tables of 128 entries
+    hold T0[i] = floor(2^19 * q_i^(-3/2) + 0.5) and D[i] = T0[i] - T1[i], with
+    T1[i] = floor(2^19 * (q_i + step)^(-3/2) + 0.5), q_i = (1 + (i & 63) / 64) * 2^p and
+    step = 2^p / 64. Then y = T0[i] - ((D[i] * f) >> 10), and the result is
+    norm(y, -19 - 3h). The relative error against exact arithmetic is below 1.5e-4.
+    T0 fits 20 bits and D 14 bits. Both tables are generated into
+    ``rtl/efa_rsqrt_table.sv`` by ``model/efa_tables.py``.
+
+Newtonian branch
+----------------
+
+For each pair (i-slot coordinates xi, yi, zi; j-particle xj, yj, zj, M):
+
+1. ``d_k = (k_j - k_i) mod 2^32``, read as a signed 32-bit number, for k in x, y, z.
+   This is the minimum image, with d_k / 2^32 in [-0.5, 0.5).
+2. ``fd_k = norm(d_k, -32)``.
+3. ``q_k = mul(fd_k, fd_k)``, ``e2 = norm(E, -40)``.
+4. ``s = add(add(q_x, q_y), add(q_z, e2))``, in this order.
+5. ``y = rsqrt3(s)``, or zero when s is zero.
+6. ``n_k = mul(fd_k, y)``.
+
+Correction branch
+-----------------
+
+1. Fold: ``a_k = |d_k|``, 0 to 2^31, and the sign ``neg_k = d_k < 0``.
+2. Index: ``p_k = 20 * a_k`` (36 bits), cell ``g_k = p_k >> 32`` and weight
+   ``w_k = (p_k >> 16) & 0xffff``. When g_k = 10, which happens only at a_k = 2^31
+   (|d| = 0.5), the cell is clamped to 9 and w_k = 65536.
+3. The cell's eight corners are grid points (g_x + o_x, g_y + o_y, g_z + o_z) for the
+   corner number o = {o_z, o_y, o_x} in 0 to 7.
+4. Grid point (gx, gy, gz) is stored in bank ``{gz[0], gy[0], gx[0]}`` at word
+   ``(gx >> 1) * 36 + (gy >> 1) * 6 + (gz >> 1)``, 0 to 215. Words 216 to 255 are unused.
+   For a cell with parity c = {g_z[0], g_y[0], g_x[0]}, corner o is in bank o xor c, and
+   bank b reads, along axis k, grid index ``(g_k >> 1) + (g_k[0] & ~b_k)`` halved, that is
+   word ``X_b * 36 + Y_b * 6 + Z_b`` with ``X_b = (g_x >> 1) + (g_x[0] & ~b[0])`` and
+   likewise Y_b from bit 1 and Z_b from bit 2.
+5. A word holds the x, y and z components in bits 15:0, 31:16 and 47:32. Bits 63:48 are
+   written as zero by the table loader and are not read by the datapath.
+6. Steering: corner o takes bank o xor c, built as three levels of 2:1 multiplexers
+   (x, then y, then z bit of c).
+7. Interpolation, for each component separately, with
+   ``lerp(a, b, w) = a + (((b - a) * w) >> 16)``:
+   ``A[z][y] = lerp(V[{z,y,0}], V[{z,y,1}], w_x)``, then ``B[z] = lerp(A[z][0], A[z][1], w_y)``,
+   then ``C = lerp(B[0], B[1], w_z)``. Every result stays within the signed 16-bit range.
+8. Sign restore: component k of the correction is ``-C_k`` when neg_k, else ``C_k``
+   (17 bits signed). A correction component is odd in its own axis and even in the others.
+9. ``cf_k = norm(c_k, -12)``.
+
+Merge and accumulation
+----------------------
+
+1. ``t_k = add(n_k, cf_k)``.
+2. ``u_k = mul(t_k, norm(M, -32))``.
+3. Term: with x = u_k.e + S, the magnitude is ``u_k.m << x`` for x >= 0 and
+   ``u_k.m >> -x`` otherwise. When x >= 23 the magnitude is 2^39 - 1 and the term is
+   marked saturated. The term takes u_k's sign. A zero u_k gives zero.
+4. ``acc_k = clamp(acc_k + term_k, -2^39, 2^39 - 1)``. The slot's ``sat`` flag is set when
+   a term is saturated or the sum is clamped, and stays set until the next start.
+
+Correction table
+----------------
+
+The table holds, at grid point (gx, gy, gz), the correction
+``c = F_periodic(r) - r / |r|^3`` at ``r = 0.05 * (gx, gy, gz)``, where F_periodic is the
+force of a unit mass and all its periodic images on a unit mass, with a uniform
+neutralizing background, computed by Ewald summation. The stored component is
+``clamp(floor(4096 * c + 0.5), -32768, 32767)``. At r = 0 the stored value is zero. At
+(10, 0, 0) the periodic force is zero by symmetry, so the stored x component is -4 * 4096.
+The reference model computes the table (``model/efa_ewald.py``) and the host loads it
+through the register file. The array does not depend on the table's content: any values
+can be loaded.
+
+Partition
+=========
+
+Operations
+----------
+
+The partition sees one broadcast operation a cycle on ``bc_valid``, ``bc_op``,
+``bc_addr`` and ``bc_data``. Every operation except ``j`` is taken in one cycle. A ``j``
+operation starts N_I pairs in the N_I cycles that follow it, one for each slot in order 0
+to N_I - 1, and the top sends the next operation no earlier than N_I cycles after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - fields
+     - action
+   * - 0
+     - start
+     - bc_data[31:0] = E, bc_data[37:32] = S
+     - clears the accumulators, sat flags and slot-loaded flags, and holds E and S for the batch
+   * - 1
+     - load
+     - bc_addr[2:0] = slot, bc_data[95:0] = {z, y, x}
+     - writes the slot's coordinates and marks it loaded
+   * - 2
+     - j
+     - bc_data = {m, z, y, x}
+     - runs one pair for each slot; pairs of slots not loaded are dropped at the first stage
+   * - 3
+     - table write
+     - bc_addr = word, bc_data[66:64] = bank, bc_data[47:0] = {cz, cy, cx}
+     - writes ``{16'h0, cz, cy, cx}`` to the word of one bank
+   * - 4
+     - BIST write
+     - bc_addr = word, bc_data[63:0] = data
+     - writes the data to the word of all eight banks
+   * - 5
+     - BIST read
+     - bc_addr = word, bc_data[63:0] = expected
+     - reads the word of all eight banks and sets bank b's sticky fail bit when its 64 bits differ
+   * - 6
+     - drain
+     - bc_addr[7] = 0: bc_addr[2:0] = slot; bc_addr[7] = 1: BIST status
+     - returns the slot's ``{sat, fz, fy, fx}``, or the fail bits in res_data[7:0] with the rest zero
+   * - 7
+     - BIST clear
+     - none
+     - clears the eight fail bits
+
+A drain travels the pair pipeline behind every pair started before it and reads the
+accumulator in the accumulate stage, so its result includes all of them. Operations that
+reach the SRAMs (table write, BIST write and read) are taken in the same stage as a pair's
+address, so they never meet a pair at a bank. A start clears the accumulators in the
+accumulate stage, behind the drains of the previous batch.
+
+Pipeline
+--------
+
+One pair enters per cycle. Stage 0 is the port register. The accumulate stage
+(``ACC_STAGE`` in ``rtl/efa_pkg.sv``) is at most 22 and the drain's result leaves on
+``res_valid`` one cycle after it. The two branches run side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - correction branch
+     - Newtonian branch
+   * - 0
+     - port registers
+     -
+   * - 1
+     - j hold, slot select, wrapped difference
+     -
+   * - 2
+     - fold, cell index and weight
+     - fixed to float
+   * - 3
+     - eight bank addresses, registered at the SRAM pins
+     - squares
+   * - 4
+     - SRAM read, steering to corners, corner registers (384 bits)
+     - squares
+   * - 5 to 10
+     - x, y and z lerps, two stages each
+     - sums (two stages each), table lookup
+   * - 11 to 14
+     - sign restore, fixed to float, delay
+     - interpolation, n = d * y
+   * - 15 to ACC_STAGE - 1
+     - merge t = n + c, times m, to fixed point
+     -
+   * - ACC_STAGE
+     - accumulator read, add with saturation, write
+     -
+
+The exact stage of each step is set in the RTL; ``ACC_STAGE`` and the latencies below are
+taken from ``rtl/efa_pkg.sv``.
+
+Clock gate
+----------
+
+The pipeline registers and the SRAMs sit behind one clock gate (``efa_clock_gate``, an ICG
+whose test enable is ``test_mode``). Its enable is the OR of the reset, a valid operation of
+any code in the port register (a ``j`` only when some slot is loaded), and any valid pair or
+operation in flight. The port registers, stage valid bits, slot-loaded flags and control
+stay on the free clock, so the enable is known from the first cycle of reset. An idle
+partition, and one with no loaded slot during a j-packet, is gated. The SRAM chip enables
+are low in every cycle with no pair or operation in stage 3.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``efa_stream_in``
+     - clk
+     - input skid buffer, framing, start and load ops, j pacing (one j every N_I cycles)
+   * - ``efa_spine_station`` x 4
+     - clk
+     - one for each column of two partitions: broadcast register eastward with a valid
+       for each partition, result merge register and busy OR westward
+   * - ``efa_result_out``
+     - clk
+     - drains against credits, result buffer, ``m_*`` stream
+   * - ``efa_regfile``
+     - axi_clk
+     - AXI4-Lite slave, configuration, status, counters
+   * - ``efa_loader``
+     - clk
+     - table writes from the register file to all partitions
+   * - ``efa_mbist``
+     - clk
+     - March C- with solid and checkerboard backgrounds on all 64 SRAMs at once
+   * - ``efa_tap``
+     - tck
+     - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS
+   * - ``efa_clock_divider``
+     - clk
+     - toggle and ICG that make axi_clk
+   * - ``efa_reset_sync``, ``efa_sync``, ``efa_clock_gate``
+     -
+     - wrappers of the synchronizers and the clock gate
+
+Broadcast and results
+---------------------
+
+The spine carries ``bc_valid``, a 3-bit target, ``bc_op``, ``bc_addr`` and ``bc_data``
+eastward through one register in each station. Station c serves partitions 2c (lower row)
+and 2c + 1 (upper row). For load and drain it raises ``bc_valid`` only at the partition
+named by the target, and for every other code at both. Results travel westward through one
+merge register in each station, which ORs its partitions' results into the stream from the
+east. ``busy`` is ORed the same way.
+
+Drains are issued in order of increasing partition number, at most one a cycle. A drain to
+column c issued at cycle t returns at t + 2c + K for a constant K, so a later drain to the
+same or a farther column always returns later, and two results never meet in a merge
+register. An assertion in ``efa_spine_station`` checks this in every bench run.
+
+``efa_result_out`` issues drains against credits of a result buffer that is at least as
+deep as the longest round trip, so drains run at one a cycle while ``m_ready`` is high and
+no result is lost while it is low.
+
+Ownership of the partitions
+---------------------------
+
+One client owns the broadcast bus and the SRAMs at a time: a batch (from its first i-beat
+until its last result is taken), the table loader, or BIST. Table writes and BIST run only
+with no batch open and every partition idle, and ``s_ready`` is low while they run. The
+interface notes give the outcome of each request that meets another.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func, bist
+     - shift
+   * - ``clk``
+     - port, southwest corner
+     - 0.941 ns
+     - 10 ns
+   * - ``axi_clk``
+     - clk through an ICG that opens every other cycle
+     - 1.882 ns
+     - the ICG's test enable passes clk
+   * - ``tck``
+     - port, asynchronous to both
+     - 40 ns
+     - 40 ns
+
+The period is 0.941 ns rather than 0.943 ns because axi_clk is exactly half of clk and
+must reach 531 MHz.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are sampled by two-flop synchronizers on clk and
+axi_clk, and every register of their domains is reset synchronously, in assertion as well
+as release. No register that the other domain samples can then change between clock edges.
+``trst_n`` resets the TAP asynchronously and is released through a synchronizer on tck.
+
+The divider's toggle runs freely. It is cleared by a single-cycle pulse when both resets
+become asserted together, and keeps running through any reset, so that axi_clk has edges
+while the register file is in reset. At power-up both resets must be asserted together for
+at least 16 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - aborts the batch, clears partitions, stations, loader and BIST, holds ``s_ready``
+       and ``m_valid`` low. AXI stays up. ``STATUS.core_reset`` shows it. Writes to
+       core-side registers complete with SLVERR and have no effect. A table write whose
+       response is pending completes with SLVERR, and the grid index and the half point
+       stay as they were.
+   * - ``axi_rst_n``
+     - clears the register file, including the grid index and any half-written point.
+       AXI ready outputs are low. A running batch finishes with its copied configuration,
+       and ``s_ready`` is low for a batch's first beat until the AXI domain is out of reset.
+   * - ``trst_n``
+     - returns the TAP to Test-Logic-Reset with IDCODE selected and leaves BIST and the
+       core alone.
+
+Size
+====
+
+To be completed from the first synthesis: cell counts per level, the chosen N_I and the
+corrected planned size.
