@@ -58,8 +58,9 @@ The force on i-particle i is
 
 where d is the minimum-image displacement from i to j (j minus i, each component in
 [-0.5, 0.5)) and c(d) is the Ewald correction for unit mass, G = 1 and a box of side 1.
-Both terms are multiplied by the j-particle's mass. A pair with d = 0 and eps^2 = 0 adds
-nothing.
+Both terms are multiplied by the j-particle's mass. A pair with d = 0 and eps^2 = 0 has no
+Newtonian term (see ``rsqrt3``), and its correction is the table's value at the origin,
+which the correction table holds as zero. The correction is not softened.
 
 Reduced-precision floating point
 --------------------------------
@@ -95,7 +96,8 @@ floor shift, ``bit_length`` the position of the leading one).
     hold T0[i] = floor(2^19 * q_i^(-3/2) + 0.5) and D[i] = T0[i] - T1[i], with
     T1[i] = floor(2^19 * (q_i + step)^(-3/2) + 0.5), q_i = (1 + (i & 63) / 64) * 2^p and
     step = 2^p / 64. Then y = T0[i] - ((D[i] * f) >> 10), and the result is
-    norm(y, -19 - 3h). The relative error against exact arithmetic is below 1.5e-4.
+    norm(y, -19 - 3h). The relative error against exact arithmetic is below 1.2e-4
+    (worst near q = 2.016, from the model's self-test).
     T0 fits 20 bits and D 14 bits. Both tables are generated into
     ``rtl/efa_rsqrt_table.sv`` by ``model/efa_tables.py``.
 
@@ -124,9 +126,9 @@ Correction branch
 4. Grid point (gx, gy, gz) is stored in bank ``{gz[0], gy[0], gx[0]}`` at word
    ``(gx >> 1) * 36 + (gy >> 1) * 6 + (gz >> 1)``, 0 to 215. Words 216 to 255 are unused.
    For a cell with parity c = {g_z[0], g_y[0], g_x[0]}, corner o is in bank o xor c, and
-   bank b reads, along axis k, grid index ``(g_k >> 1) + (g_k[0] & ~b_k)`` halved, that is
-   word ``X_b * 36 + Y_b * 6 + Z_b`` with ``X_b = (g_x >> 1) + (g_x[0] & ~b[0])`` and
-   likewise Y_b from bit 1 and Z_b from bit 2.
+   bank b reads word ``X_b * 36 + Y_b * 6 + Z_b`` with
+   ``X_b = (g_x >> 1) + (g_x[0] & ~b[0])``, and likewise Y_b from g_y and bit 1 and Z_b
+   from g_z and bit 2.
 5. A word holds the x, y and z components in bits 15:0, 31:16 and 47:32. Bits 63:48 are
    written as zero by the table loader and are not read by the datapath.
 6. Steering: corner o takes bank o xor c, built as three levels of 2:1 multiplexers
@@ -146,7 +148,8 @@ Merge and accumulation
 2. ``u_k = mul(t_k, norm(M, -32))``.
 3. Term: with x = u_k.e + S, the magnitude is ``u_k.m << x`` for x >= 0 and
    ``u_k.m >> -x`` otherwise. When x >= 23 the magnitude is 2^39 - 1 and the term is
-   marked saturated. The term takes u_k's sign. A zero u_k gives zero.
+   marked saturated. The term takes u_k's sign, so a saturated negative term is
+   -(2^39 - 1). A zero u_k gives zero.
 4. ``acc_k = clamp(acc_k + term_k, -2^39, 2^39 - 1)``. The slot's ``sat`` flag is set when
    a term is saturated or the sum is clamped, and stays set until the next start.
 
