@@ -168,8 +168,11 @@ Registers
 AXI4-Lite, 12-bit byte address, 32-bit registers on word addresses. The slave takes one
 write (``AW`` and ``W`` together) and one read at a time; a read and a write may be in
 progress together. ``wstrb`` selects the bytes written in read-write registers; a write to
-a command register acts whatever ``wstrb`` is. A read of an address not listed returns
-zero with DECERR, and a write to one has no effect and returns DECERR.
+a command register acts whatever ``wstrb`` is. A read of an address not listed, or not on a
+word boundary, returns zero with DECERR, and a write to one has no effect and returns
+DECERR. A write to a read-only register returns OKAY and has no effect, and a read of a
+write-only register returns zero with OKAY. A write takes effect one axi_clk cycle after
+its address and data are taken.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +259,10 @@ from a batch's first i-beat until its last result is taken; ``table_valid`` is s
 write of point (10, 10, 10) completes with OKAY and is cleared by a BIST run and by an AXI
 reset; ``bist_busy`` while BIST runs; ``bist_done`` (sticky) when a run ends; ``bist_fail``
 is high when any of the 64 fail bits of the last run is set; ``bist_refused`` (sticky)
-when a BIST start came from AXI or the TAP while a batch was open or the core was in
-reset; ``sat`` (sticky) when a result beat with ``sat`` set was taken; ``overflow``
-(sticky) as above; ``table_refused`` (sticky) when a ``TABLE_Z`` write was refused.
+when a BIST start came from AXI while a batch was open or the core was in reset, or from
+the TAP while a batch was open; ``sat`` (sticky) when a result beat with ``sat`` set was
+taken; ``overflow`` (sticky) as above; ``table_refused`` (sticky) when a ``TABLE_Z`` write
+was refused because a batch was open or BIST was running.
 
 Loading the table
 -----------------
@@ -295,16 +299,24 @@ Requests that meet
      - SLVERR, no effect, ``table_refused`` set (``TABLE_POINT`` write: SLVERR only)
    * - i-beat offered while a table write or BIST runs
      - not taken (``s_ready`` low) until it ends
-   * - table write issued and i-beat offered in the same cycle
-     - the table write goes first; the beat waits
-   * - BIST start (AXI or TAP) while a batch is open or the core is in reset
+   * - ``TABLE_Z`` or ``BIST_CTRL`` write and a batch's first i-beat close together
+     - whichever is taken first wins. The first beat of a batch is taken only at a ``clk``
+       edge that is not an axi_clk edge, and a write taken at an axi_clk edge drops
+       ``s_ready`` from that edge. A beat taken at the edge before opens the batch, and the
+       write is then refused as above
+   * - BIST start (AXI or TAP) while a batch is open, or from AXI while the core is in reset
      - refused, ``bist_refused`` set; an AXI start returns SLVERR
+   * - TAP BIST start while the core is in reset
+     - lost without a flag, since the core side of its crossing is held in reset
    * - BIST start while BIST runs
      - ignored, OKAY
    * - AXI and TAP BIST starts in the same cycle
      - one run
    * - write to ``TABLE_Z`` or ``BIST_CTRL`` during a core reset
-     - SLVERR, no effect
+     - SLVERR, no effect (``BIST_CTRL`` also sets ``bist_refused``)
+   * - core-side write in the first cycles after ``rst_n`` rises
+     - SLVERR with no effect while the core is still in reset, which ends within 6
+       ``clk`` cycles after ``rst_n`` rises; OKAY and the normal action after that
    * - core reset while a ``TABLE_Z`` response is pending
      - SLVERR; ``TABLE_POINT`` and ``TABLE_XY`` keep their values
    * - AXI read and write of one address in the same cycle

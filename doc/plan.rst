@@ -377,10 +377,15 @@ axi_clk, and every register of their domains is reset synchronously, in assertio
 as release. No register that the other domain samples can then change between clock edges.
 ``trst_n`` resets the TAP asynchronously and is released through a synchronizer on tck.
 
-The divider's toggle runs freely. It is cleared by a single-cycle pulse when both resets
-become asserted together, and keeps running through any reset, so that axi_clk has edges
-while the register file is in reset. At power-up both resets must be asserted together for
-at least 16 core cycles.
+The divider's phase flop toggles on every clk edge and drives the enable of the clock
+gate. While both resets are asserted together (seen through its own synchronizer) the flop
+is held high, so the gate stays open and axi_clk runs at the core rate. The AXI domain's
+synchronizer and registers therefore see edges and take their reset, and the divider
+leaves the joint reset at a known phase. A clear by a single pulse was not used because it
+cannot leave an unknown start state in four-state or gate-level simulation. The AXI domain
+is held in reset until the divider has resumed, so no AXI register leaves reset while
+axi_clk runs at the core rate. In any other reset axi_clk keeps its normal rate. At
+power-up both resets must be asserted together for at least 16 core cycles.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ package efa_pkg;
   // PARTITION LATENCY
   // A drain captured in the port register at edge T is on res_valid in the cycle
   // after edge T + RES_LATENCY.
-  localparam int ACC_STAGE = 20;
+  localparam int ACC_STAGE = 19;
   localparam int RES_LATENCY = ACC_STAGE + 1;
 
   // TABLE

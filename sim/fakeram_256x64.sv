@@ -1,0 +1,43 @@
+// Simulation model of the 256 x 64 SRAM macro with plain write semantics.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+  logic [63:0] stuck_at_one;
+  string fault_suffix;
+  string path;
+
+  // TEST FAULT
+  // With +sram_fault=SUFFIX, the instance whose path ends in SUFFIX reads bit 7 as 1.
+  // Declarations stay outside the initial block, so that %m names the instance.
+  initial begin
+    stuck_at_one = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", fault_suffix)) begin
+      if (fault_suffix.len() > 0 && fault_suffix.len() <= path.len()) begin
+        if (path.substr(path.len() - fault_suffix.len(), path.len() - 1) == fault_suffix) begin
+          stuck_at_one = 64'h80;
+          $display("fakeram_256x64: bit 7 stuck at 1 in %s", path);
+        end
+      end
+    end
+  end
+
+  // READ AND WRITE
+  // A read in the cycle of a write returns the old word; rd_out holds while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in] | stuck_at_one;
+    end
+  end
+
+endmodule
