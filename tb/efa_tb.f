@@ -1,0 +1,40 @@
+rtl/efa_pkg.sv
+rtl/efa_accumulator.sv
+rtl/efa_bank_address.sv
+rtl/efa_clock_gate.sv
+rtl/efa_sync.sv
+rtl/efa_clock_divider.sv
+rtl/efa_difference.sv
+rtl/efa_event_counter.sv
+rtl/efa_fix_to_float.sv
+rtl/efa_float_add.sv
+rtl/efa_float_mul.sv
+rtl/efa_fold_index.sv
+rtl/efa_lerp.sv
+rtl/efa_part_delay.sv
+rtl/efa_interpolator.sv
+rtl/efa_loader.sv
+rtl/efa_mbist.sv
+rtl/efa_merge.sv
+rtl/efa_rsqrt_table.sv
+rtl/efa_rsqrt.sv
+rtl/efa_newtonian.sv
+rtl/efa_part_control.sv
+rtl/efa_sign_restore.sv
+rtl/efa_sram.sv
+rtl/efa_steering.sv
+rtl/efa_part.sv
+rtl/efa_regfile.sv
+rtl/efa_reset_sync.sv
+rtl/efa_result_out.sv
+rtl/efa_spine_station.sv
+rtl/efa_stream_in.sv
+rtl/efa_tap.sv
+rtl/efa_top.sv
+sim/fakeram_256x64.sv
+sim/asap7_cells.sv
+tb/efa_tb_pkg.sv
+tb/efa_tb_stream.sv
+tb/efa_tb_axi.sv
+tb/efa_tb_jtag.sv
+tb/efa_tb.sv

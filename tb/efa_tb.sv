@@ -1,0 +1,1293 @@
+// Self-checking top-level testbench of the force array, one run for each +test value.
+module efa_tb;
+
+  import efa_pkg::*;
+  import efa_tb_pkg::*;
+
+  // CLOCK AND RESETS
+  real period_ns = 0.941;
+  int period_ps;
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps / 2) * 1ps);
+      clk = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Stimulus from the test changes at the falling edge; the drivers act at the rising edge.
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DEVICE UNDER TEST
+  logic s_valid;
+  logic s_ready;
+  logic [127:0] s_data;
+  logic s_last;
+  logic m_valid;
+  logic m_ready;
+  logic [127:0] m_data;
+  logic m_last;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_phase;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic tdo_en;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  efa_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .s_valid(s_valid),
+    .s_ready(s_ready),
+    .s_data(s_data),
+    .s_last(s_last),
+    .m_valid(m_valid),
+    .m_ready(m_ready),
+    .m_data(m_data),
+    .m_last(m_last),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_phase(axi_phase),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  efa_tb_stream u_stream (
+    .clk(clk),
+    .s_valid(s_valid),
+    .s_ready(s_ready),
+    .s_data(s_data),
+    .s_last(s_last),
+    .m_valid(m_valid),
+    .m_ready(m_ready),
+    .m_data(m_data),
+    .m_last(m_last)
+  );
+
+  efa_tb_axi u_axi (
+    .clk(clk),
+    .axi_phase(axi_phase),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awaddr(axi_awaddr),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bresp(axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp)
+  );
+
+  efa_tb_jtag u_jtag (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en)
+  );
+
+  // PORT RULES
+  bit phase_checked = 0;
+  logic previous_phase = 1'b0;
+
+  always @(posedge clk) begin
+    if (phase_checked && axi_phase === previous_phase) begin
+      fail($sformatf("axi_phase %b in two cycles running", axi_phase));
+    end
+    previous_phase <= axi_phase;
+  end
+
+  always @(posedge clk) begin
+    if (phase_checked && ($isunknown({s_ready, m_valid, axi_phase, axi_awready, axi_wready, axi_bvalid,
+                                      axi_arready, axi_rvalid}))) begin
+      fail("a control output of the block is unknown");
+    end
+  end
+
+  // MODEL OF THE REGISTERS
+  logic [31:0] model_eps2 = '0;
+  logic [5:0] model_scale = '0;
+  int model_point = 0;
+  logic [31:0] model_xy = '0;
+  bit model_table_valid = 0;
+  bit model_bist_done = 0;
+  bit model_bist_fail = 0;
+  bit model_bist_refused = 0;
+  bit model_sat = 0;
+  bit model_overflow = 0;
+  bit model_table_refused = 0;
+  int model_batches = 0;
+  int model_j = 0;
+  logic [9:0] status_ignore = '0;      // sticky bits that the bench can't predict until cleared
+
+  logic [47:0] table_words [GRID_POINTS**3];
+  string test_name;
+  int seed = 1;
+
+  function automatic logic [9:0] status_model();
+    logic [9:0] status;
+    status = '0;
+    status[ST_TABLE_VALID] = model_table_valid;
+    status[ST_BIST_DONE] = model_bist_done;
+    status[ST_BIST_FAIL] = model_bist_fail;
+    status[ST_BIST_REFUSED] = model_bist_refused;
+    status[ST_SAT] = model_sat;
+    status[ST_OVERFLOW] = model_overflow;
+    status[ST_TABLE_REFUSED] = model_table_refused;
+    return status;
+  endfunction
+
+  // COMMON STEPS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // The resets fall at time 0; TRST is held across two TCK edges.
+  task automatic power_up();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    trst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    u_stream.enabled = 1;
+    u_axi.enabled = 1;
+    wait_cycles(4);
+    phase_checked = 1;
+    wait (tck === 1'b1);
+    wait (tck === 1'b0);
+    wait (tck === 1'b1);
+    wait (tck === 1'b0);
+    trst_n = 1'b1;
+    u_jtag.idle(2);
+  endtask
+
+  task automatic check_status_idle(input string where);
+    logic [31:0] data;
+    logic [1:0] resp;
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || (data[9:0] & ~status_ignore) !== (status_model() & ~status_ignore)) begin
+      fail($sformatf("%s: STATUS %b response %0d, expected %b, ignoring %b", where, data[9:0], resp, status_model(),
+                     status_ignore));
+    end
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] batches;
+    logic [31:0] particles;
+    logic [1:0] resp_batches;
+    logic [1:0] resp_particles;
+    u_axi.read(ADDR_BATCH_COUNT, batches, resp_batches);
+    u_axi.read(ADDR_J_COUNT, particles, resp_particles);
+    if (resp_batches !== OKAY || batches !== 32'(model_batches)) begin
+      fail($sformatf("%s: BATCH_COUNT %0d response %0d, expected %0d", where, batches, resp_batches, model_batches));
+    end
+    if (resp_particles !== OKAY || particles !== 32'(model_j)) begin
+      fail($sformatf("%s: J_COUNT %0d response %0d, expected %0d", where, particles, resp_particles, model_j));
+    end
+  endtask
+
+  task automatic clear_sticky(input logic [31:0] bits);
+    u_axi.write(ADDR_STATUS_CLEAR, bits, OKAY);
+    if (bits[ST_BIST_DONE]) model_bist_done = 0;
+    if (bits[ST_BIST_REFUSED]) model_bist_refused = 0;
+    if (bits[ST_SAT]) model_sat = 0;
+    if (bits[ST_OVERFLOW]) model_overflow = 0;
+    if (bits[ST_TABLE_REFUSED]) model_table_refused = 0;
+    status_ignore = status_ignore & ~bits[9:0];
+  endtask
+
+  task automatic set_config(input logic [31:0] eps2, input logic [5:0] scale);
+    if (eps2 !== model_eps2) begin
+      u_axi.write(ADDR_EPS2, eps2, OKAY);
+      model_eps2 = eps2;
+    end
+    if (scale !== model_scale) begin
+      u_axi.write(ADDR_SCALE, {26'h0, scale}, OKAY);
+      model_scale = scale;
+    end
+  endtask
+
+  // TABLE LOADING
+  task automatic read_table();
+    string path;
+    path = "tests/cases/table.hex";
+    if (!file_exists(path)) begin
+      fail({"table file missing: ", path});
+      return;
+    end
+    $readmemh(path, table_words);
+  endtask
+
+  // Writes one point; the caller waits for the responses.
+  task automatic post_point(input int index);
+    int ticket;
+    if (model_point != index) begin
+      ticket = u_axi.post_write(ADDR_TABLE_POINT, point_register(index), OKAY);
+    end
+    model_xy = {table_words[index][31:16], table_words[index][15:0]};
+    ticket = u_axi.post_write(ADDR_TABLE_XY, model_xy, OKAY);
+    ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, OKAY);
+    model_point = (index + 1) % (GRID_POINTS**3);
+    if (index == GRID_POINTS**3 - 1) begin
+      model_table_valid = 1;
+    end
+  endtask
+
+  // Loads every point that the batches read, and the last point, which sets table_valid.
+  task automatic load_needed(input efa_batch batches[$]);
+    int count;
+    int started;
+    started = int'(cycle);
+    foreach (needed[index]) begin
+      needed[index] = 0;
+    end
+    foreach (batches[b]) begin
+      mark_points(batches[b]);
+    end
+    needed[GRID_POINTS**3 - 1] = 1;
+    count = 0;
+    foreach (needed[index]) begin
+      if (needed[index]) begin
+        post_point(index);
+        count++;
+      end
+    end
+    u_axi.wait_writes();
+    $display("table: %0d of %0d points loaded in %0d cycles", count, GRID_POINTS**3, int'(cycle) - started);
+  endtask
+
+  task automatic load_full();
+    int started;
+    started = int'(cycle);
+    for (int index = 0; index < GRID_POINTS**3; index++) begin
+      post_point(index);
+    end
+    u_axi.wait_writes();
+    $display("table: all %0d points loaded in %0d cycles", GRID_POINTS**3, int'(cycle) - started);
+  endtask
+
+  // BATCHES
+  task automatic wait_until_drained(input string where, input int limit);
+    int deadline;
+    deadline = int'(cycle) + limit;
+    while (u_stream.expected.size() != 0 || u_stream.source_queue.size() != 0) begin
+      @(negedge clk);
+      if (int'(cycle) > deadline) begin
+        fail($sformatf("%s: %0d results and %0d beats still pending after %0d cycles", where,
+                       u_stream.expected.size(), u_stream.source_queue.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_j_taken(input int count, input int limit);
+    int deadline;
+    deadline = int'(cycle) + limit;
+    while (u_stream.j_taken < count) begin
+      @(negedge clk);
+      if (int'(cycle) > deadline) begin
+        fail($sformatf("j-particle %0d not taken after %0d cycles", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void push_results(efa_batch batch, bit check_force);
+    foreach (batch.results[r]) begin
+      u_stream.expected.push_back('{data: batch.results[r], last: (r == batch.results.size() - 1),
+                                    check_force: check_force});
+    end
+  endfunction
+
+  function automatic void push_i(efa_batch batch);
+    foreach (batch.i_beats[n]) begin
+      u_stream.source_queue.push_back('{data: batch.i_beats[n], last: (n == batch.n_i - 1), is_j: 1'b0,
+                                        first: (n == 0)});
+    end
+  endfunction
+
+  function automatic void push_j(efa_batch batch, int from, int to);
+    for (int n = from; n < to; n++) begin
+      u_stream.source_queue.push_back('{data: batch.j_beats[n], last: (n == batch.n_j - 1), is_j: 1'b1,
+                                        first: 1'b0});
+    end
+  endfunction
+
+  // Sticky bits and counters that a completed batch leaves.
+  function automatic void count_batch(efa_batch batch, bit forces_known);
+    model_batches++;
+    model_j += batch.n_j;
+    if (batch.n_i > N_PARTICLE) begin
+      model_overflow = 1;
+    end
+    if (forces_known) begin
+      foreach (batch.results[r]) begin
+        if (batch.results[r][127]) begin
+          model_sat = 1;
+        end
+      end
+    end else begin
+      status_ignore[ST_SAT] = 1'b1;
+    end
+  endfunction
+
+  // Runs batches one after another; back to back, each is offered while the one before drains.
+  task automatic run_batches(input efa_batch batches[$], input bit back_to_back);
+    int first_before;
+    foreach (batches[b]) begin
+      if (!back_to_back || b == 0) begin
+        wait_until_drained($sformatf("%s batch %0d", batches[b].source, batches[b].number), 200000);
+      end else begin
+        while (u_stream.first_taken <= first_before) begin
+          @(negedge clk);
+        end
+      end
+      first_before = u_stream.first_taken;
+      set_config(batches[b].eps2, batches[b].scale);
+      push_results(batches[b], 1);
+      push_i(batches[b]);
+      push_j(batches[b], 0, batches[b].n_j);
+      count_batch(batches[b], 1);
+    end
+    wait_until_drained("batches", 200000);
+  endtask
+
+  function automatic efa_batch pick_batch(efa_batch batches[$], int min_j);
+    foreach (batches[b]) begin
+      if (batches[b].n_j >= min_j) begin
+        return batches[b];
+      end
+    end
+    fail($sformatf("no batch with %0d j-particles", min_j));
+    return batches[0];
+  endfunction
+
+  // REGISTER CHECKS AFTER RESET
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [1:0] resp;
+    u_axi.check_read(ADDR_ID, ID_VALUE);
+    u_axi.read(ADDR_PARAMS, data, resp);
+    if (resp !== OKAY || data[3:0] !== 4'(N_I) || data[7:4] !== 4'(N_PART) || data[15:8] == 8'h0) begin
+      fail($sformatf("PARAMS %h response %0d: N_I %0d partitions %0d depth %0d", data, resp, data[3:0], data[7:4],
+                     data[15:8]));
+    end
+    u_axi.check_read(ADDR_EPS2, 32'h0);
+    u_axi.check_read(ADDR_SCALE, 32'h0, 32'h3F);
+    u_axi.check_read(ADDR_TABLE_POINT, 32'h0, 32'h000F_0F0F);
+    u_axi.check_read(ADDR_TABLE_XY, 32'h0);
+    u_axi.check_read(ADDR_BIST_FAIL_LO, 32'h0);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, 32'h0);
+    check_counters("after reset");
+    check_status_idle("after reset");
+
+    // unlisted addresses
+    u_axi.check_read(12'h018, 32'h0, 32'hFFFF_FFFF, DECERR);
+    u_axi.check_read(12'h048, 32'h0, 32'hFFFF_FFFF, DECERR);
+    u_axi.check_read(12'hFFC, 32'h0, 32'hFFFF_FFFF, DECERR);
+    u_axi.write(12'h018, 32'hFFFF_FFFF, DECERR);
+    u_axi.write(12'h100, 32'hFFFF_FFFF, DECERR);
+
+    // byte strobes
+    u_axi.write(ADDR_EPS2, 32'h1122_3344, OKAY);
+    u_axi.write(ADDR_EPS2, 32'hAABB_CCDD, OKAY, 4'b0101);
+    u_axi.check_read(ADDR_EPS2, 32'h11BB_33DD);
+    u_axi.write(ADDR_EPS2, 32'hFFFF_FFFF, OKAY, 4'b0000);
+    u_axi.check_read(ADDR_EPS2, 32'h11BB_33DD);
+    u_axi.write(ADDR_EPS2, 32'h0, OKAY);
+    u_axi.write(ADDR_SCALE, 32'h0000_002A, OKAY);
+    u_axi.check_read(ADDR_SCALE, 32'h2A, 32'h3F);
+    u_axi.write(ADDR_SCALE, 32'h0, OKAY);
+    u_axi.check_read(ADDR_EPS2, 32'h0);
+    check_status_idle("after register writes");
+  endtask
+
+  task automatic check_tap_basics();
+    logic [31:0] code;
+    logic [63:0] bits;
+    logic [11:0] status;
+    u_jtag.idle(2);
+    u_jtag.read_idcode(code);
+    if (code !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after reset %h, expected %h", code, IDCODE_VALUE));
+    end
+    u_jtag.load_instruction(IR_BYPASS);
+    u_jtag.dr_scan(64'b1011_0011, 8, bits);
+    if (bits[7:0] !== 8'b0110_0110) begin
+      fail($sformatf("BYPASS returned %b for 10110011, expected 01100110", bits[7:0]));
+    end
+    u_jtag.load_instruction(4'b0110);
+    u_jtag.dr_scan(64'b0000_0101, 8, bits);
+    if (bits[7:0] !== 8'b0000_1010) begin
+      fail($sformatf("unlisted instruction returned %b, expected BYPASS's 00001010", bits[7:0]));
+    end
+    u_jtag.load_instruction(IR_IDCODE);
+    u_jtag.read_idcode(code);
+    if (code !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h, expected %h", code, IDCODE_VALUE));
+    end
+    u_jtag.mbist_status(status);
+    if (status !== 12'h0) begin
+      fail($sformatf("MBIST_STATUS %b before any BIST, expected 0", status));
+    end
+  endtask
+
+  function automatic logic [11:0] tap_status_model(int failed_partition);
+    logic [11:0] status;
+    status = '0;
+    status[1] = model_bist_done;
+    status[2] = model_bist_fail;
+    status[3] = model_bist_refused;
+    if (failed_partition >= 0) begin
+      status[4 + failed_partition] = 1'b1;
+    end
+    return status;
+  endfunction
+
+  // RUNS
+  task automatic test_smoke();
+    efa_batch batches[$];
+    power_up();
+    read_table();
+    read_case("smoke", batches);
+    fork
+      check_registers();
+      check_tap_basics();
+    join
+    load_needed(batches);
+    check_status_idle("after the table load");
+    run_batches(batches, 0);
+    check_status_idle("after the batches");
+    check_counters("after the batches");
+    clear_sticky(32'h3D0);
+    check_status_idle("after STATUS_CLEAR");
+  endtask
+
+  task automatic test_random();
+    efa_batch batches[$];
+    power_up();
+    read_table();
+    read_case("random", batches);
+    u_stream.gap_percent = 30;
+    u_stream.stall_percent = 40;
+    u_axi.response_stall_percent = 30;
+    load_needed(batches);
+    run_batches(batches, 1);
+    check_status_idle("after the batches");
+    check_counters("after the batches");
+  endtask
+
+  task automatic test_short();
+    efa_batch batches[$];
+    power_up();
+    read_table();
+    read_case("short", batches);
+    u_stream.gap_percent = 10;
+    load_needed(batches);
+    run_batches(batches, 1);
+    check_status_idle("after the batches");
+    check_counters("after the batches");
+  endtask
+
+  task automatic test_overflow_one_j();
+    efa_batch overflow[$];
+    efa_batch one_j[$];
+    efa_batch all[$];
+    power_up();
+    read_table();
+    read_case("overflow", overflow);
+    read_case("one_j", one_j);
+    all = {overflow, one_j};
+    load_needed(all);
+    u_stream.stall_percent = 60;
+    run_batches(overflow, 0);
+    check_status_idle("after the overflow batch");
+    clear_sticky(32'h3D0);
+    run_batches(one_j, 1);
+    check_status_idle("after the one-j batches");
+    check_counters("after the batches");
+  endtask
+
+  task automatic test_directed();
+    efa_batch saturation[$];
+    efa_batch half[$];
+    efa_batch mass[$];
+    efa_batch all[$];
+    power_up();
+    read_table();
+    read_case("saturation", saturation);
+    read_case("half", half);
+    read_case("mass", mass);
+    all = {saturation, half, mass};
+    load_needed(all);
+    run_batches(saturation, 0);
+    check_status_idle("after the saturation batches");
+    clear_sticky(32'h3D0);
+    run_batches(half, 0);
+    check_status_idle("after the half-box batches");
+    run_batches(mass, 1);
+    check_status_idle("after the mass batches");
+    check_counters("after the batches");
+  endtask
+
+  task automatic test_table();
+    efa_batch batches[$];
+    int write_ticket;
+    int read_ticket;
+    power_up();
+    read_table();
+    read_case("smoke", batches);
+
+    // grid index limits
+    u_axi.write(ADDR_TABLE_POINT, 32'h0001_0203, OKAY);
+    u_axi.check_read(ADDR_TABLE_POINT, 32'h0001_0203, 32'h000F_0F0F);
+    u_axi.write(ADDR_TABLE_POINT, 32'h0000_000B, SLVERR);
+    u_axi.write(ADDR_TABLE_POINT, 32'h0000_0B00, SLVERR);
+    u_axi.write(ADDR_TABLE_POINT, 32'h000F_0000, SLVERR);
+    u_axi.check_read(ADDR_TABLE_POINT, 32'h0001_0203, 32'h000F_0F0F);
+    u_axi.write(ADDR_TABLE_POINT, 32'h0, OKAY);
+    check_status_idle("after refused TABLE_POINT writes");
+
+    // read and write of one address in one cycle
+    u_axi.write(ADDR_EPS2, 32'h1357_9BDF, OKAY);
+    @(negedge clk);
+    write_ticket = u_axi.post_write(ADDR_EPS2, 32'h2468_ACE0, OKAY);
+    read_ticket = u_axi.post_read(ADDR_EPS2);
+    u_axi.wait_writes();
+    wait (u_axi.reads_done > read_ticket);
+    if (u_axi.write_accept_cycle[write_ticket] != u_axi.read_accept_cycle[read_ticket]) begin
+      fail($sformatf("read and write of EPS2 taken at cycles %0d and %0d, not together",
+                     u_axi.read_accept_cycle[read_ticket], u_axi.write_accept_cycle[write_ticket]));
+    end else if (u_axi.read_data[read_ticket] !== 32'h1357_9BDF || u_axi.read_response[read_ticket] !== OKAY) begin
+      fail($sformatf("EPS2 read with a write in the same cycle returned %h, expected the old 13579bdf",
+                     u_axi.read_data[read_ticket]));
+    end
+    u_axi.check_read(ADDR_EPS2, 32'h2468_ACE0);
+    model_eps2 = 32'h2468_ACE0;
+    @(negedge clk);
+    write_ticket = u_axi.post_write(ADDR_TABLE_XY, 32'h0102_0304, OKAY);
+    read_ticket = u_axi.post_read(ADDR_TABLE_XY);
+    u_axi.wait_writes();
+    wait (u_axi.reads_done > read_ticket);
+    if (u_axi.read_data[read_ticket] !== 32'h0 &&
+        u_axi.write_accept_cycle[write_ticket] == u_axi.read_accept_cycle[read_ticket]) begin
+      fail($sformatf("TABLE_XY read with a write in the same cycle returned %h, expected the old 0",
+                     u_axi.read_data[read_ticket]));
+    end
+    u_axi.check_read(ADDR_TABLE_XY, 32'h0102_0304);
+
+    // full load, with the grid index read where it carries
+    for (int index = 0; index < GRID_POINTS**3; index++) begin
+      post_point(index);
+      if (index == 0 || index == 10 || index == 120 || index == 1329) begin
+        u_axi.wait_writes();
+        u_axi.check_read(ADDR_TABLE_POINT, point_register(index + 1), 32'h000F_0F0F);
+        check_status_idle($sformatf("after point %0d", index));
+      end
+    end
+    u_axi.wait_writes();
+    u_axi.check_read(ADDR_TABLE_POINT, 32'h0, 32'h000F_0F0F);
+    u_axi.check_read(ADDR_TABLE_XY, model_xy);
+    check_status_idle("after the full table");
+
+    // table write and first i-beat offered in the same cycle
+    u_axi.write(ADDR_TABLE_POINT, point_register(600), OKAY);
+    model_point = 600;
+    model_xy = {table_words[600][31:16], table_words[600][15:0]};
+    u_axi.write(ADDR_TABLE_XY, model_xy, OKAY);
+    set_config(batches[0].eps2, batches[0].scale);
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== 1'b1);
+    write_ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[600][47:32]}, OKAY);
+    model_point = 601;
+    @(negedge clk);
+    push_results(batches[0], 1);
+    push_i(batches[0]);
+    push_j(batches[0], 0, batches[0].n_j);
+    count_batch(batches[0], 1);
+    @(negedge clk);
+    if (!s_valid || !axi_awvalid || axi_phase !== 1'b1) begin
+      fail("bench: table write and i-beat not offered for the same edge");
+    end
+    u_axi.wait_writes();
+    wait_until_drained("batch after the table", 20000);
+    if (u_stream.first_i_cycle <= u_axi.write_accept_cycle[write_ticket]) begin
+      fail($sformatf("first i-beat taken at cycle %0d, not after the table write taken at %0d",
+                     u_stream.first_i_cycle, u_axi.write_accept_cycle[write_ticket]));
+    end
+    $display("table write taken at cycle %0d, answered at %0d; first i-beat offered for the same edge, taken at %0d",
+             u_axi.write_accept_cycle[write_ticket], u_axi.write_done_cycle[write_ticket], u_stream.first_i_cycle);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(601), 32'h000F_0F0F);
+    check_status_idle("after the batch");
+    check_counters("after the batch");
+  endtask
+
+  task automatic test_workload();
+    efa_batch batches[$];
+    int cycles;
+    int pairs;
+    real rate;
+    power_up();
+    read_table();
+    read_case("workload", batches);
+    load_full();
+    set_config(batches[0].eps2, batches[0].scale);
+    push_results(batches[0], 1);
+    push_i(batches[0]);
+    push_j(batches[0], 0, batches[0].n_j);
+    count_batch(batches[0], 1);
+    wait_until_drained("workload", 200000);
+    if (u_stream.j_taken != batches[0].n_j) begin
+      fail($sformatf("workload: %0d j-particles taken, expected %0d", u_stream.j_taken, batches[0].n_j));
+    end
+    cycles = u_stream.j_packet_end - u_stream.j_packet_start + N_I;
+    pairs = int'(N_PARTICLE) * u_stream.j_taken;
+    rate = real'(pairs) / real'(cycles);
+    $display("workload: %0d pairs in %0d cycles", pairs, cycles);
+    $display("FIGURE workload_start_ns %0.1f", real'(u_stream.j_packet_start) * real'(period_ps) / 1000.0);
+    $display("FIGURE workload_end_ns %0.1f", real'(u_stream.j_packet_end + N_I) * real'(period_ps) / 1000.0);
+    $display("FIGURE pairs_per_cycle %0.4f", rate);
+    $display("FIGURE cycles %0d", u_stream.last_result_cycle - u_stream.first_i_cycle + 1);
+    check_status_idle("after the workload");
+    check_counters("after the workload");
+  endtask
+
+  task automatic test_reset_core();
+    efa_batch batches[$];
+    efa_batch batch;
+    int count;
+    int stop_point;
+    int ticket;
+    int start;
+    power_up();
+    read_table();
+    read_case("reset", batches);
+    batch = pick_batch(batches, 2);
+
+    // table load cut by a core reset while a TABLE_Z response is pending
+    foreach (needed[index]) begin
+      needed[index] = 0;
+    end
+    foreach (batches[b]) begin
+      mark_points(batches[b]);
+    end
+    needed[GRID_POINTS**3 - 1] = 1;
+    count = 0;
+    foreach (needed[index]) begin
+      count += needed[index];
+    end
+    stop_point = -1;
+    foreach (needed[index]) begin
+      if (!needed[index]) begin
+        continue;
+      end
+      if (stop_point < 0 && count <= 0) begin
+        stop_point = index;
+        u_axi.wait_writes();
+        if (model_point != index) begin
+          u_axi.write(ADDR_TABLE_POINT, point_register(index), OKAY);
+          model_point = index;
+        end
+        model_xy = {table_words[index][31:16], table_words[index][15:0]};
+        u_axi.write(ADDR_TABLE_XY, model_xy, OKAY);
+        ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, SLVERR);
+        wait (axi_awvalid === 1'b1 && axi_awaddr == ADDR_TABLE_Z);
+        @(negedge clk);
+        rst_n = 1'b0;
+        $display("cycle %0d: core reset with the TABLE_Z write of point %0d pending", cycle, index);
+        u_stream.suspend_stability = 1;
+        wait_cycles(4);
+        u_stream.require_s_ready_low = 1;
+        u_stream.require_m_valid_low = 1;
+        u_axi.wait_writes();
+        u_axi.check_read(ADDR_STATUS, 32'h1, 32'h1);
+        u_axi.write(ADDR_TABLE_Z, 32'h0000_1234, SLVERR);
+        u_axi.write(ADDR_BIST_CTRL, 32'h1, SLVERR);
+        model_bist_refused = 1;
+        status_ignore[ST_TABLE_REFUSED] = 1'b1;
+        u_axi.check_read(ADDR_TABLE_POINT, point_register(index), 32'h000F_0F0F);
+        u_axi.check_read(ADDR_TABLE_XY, model_xy);
+        wait_cycles(10);
+
+        // first access in the cycle after the reset ends
+        u_axi.hold = 1;
+        ticket = u_axi.post_read(ADDR_TABLE_POINT);
+        do begin
+          @(negedge clk);
+        end while (axi_phase !== 1'b1);
+        rst_n = 1'b1;
+        $display("cycle %0d: core reset released, TABLE_POINT read offered", cycle);
+        u_axi.hold = 0;
+        u_stream.require_s_ready_low = 0;
+        u_stream.require_m_valid_low = 0;
+        u_stream.suspend_stability = 0;
+        wait (u_axi.reads_done > ticket);
+        if ((u_axi.read_data[ticket] & 32'h000F_0F0F) !== point_register(index) || u_axi.read_response[ticket] !== OKAY) begin
+          fail($sformatf("TABLE_POINT read in the first cycle after the core reset: %h response %0d, expected %h",
+                         u_axi.read_data[ticket], u_axi.read_response[ticket], point_register(index)));
+        end
+        wait_cycles(10);
+        model_batches = 0;
+        model_j = 0;
+        check_status_idle("after the core reset in the table load");
+        check_counters("after the core reset in the table load");
+        u_axi.write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, OKAY);
+        model_point = (index + 1) % (GRID_POINTS**3);
+        if (index == GRID_POINTS**3 - 1) begin
+          model_table_valid = 1;
+        end
+      end else begin
+        post_point(index);
+      end
+      count -= 2;
+    end
+    u_axi.wait_writes();
+    if (stop_point < 0) begin
+      fail("bench: the table load was not cut");
+    end
+    clear_sticky(32'h3D0);
+    check_status_idle("after the table load");
+
+    // batch cut by a core reset in its j-packet
+    set_config(batch.eps2, batch.scale);
+    start = u_stream.j_taken;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j - 1);
+    wait_j_taken(start + 1, 2000);
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("cycle %0d: core reset after %0d of %0d j-particles", cycle, u_stream.j_taken - start, batch.n_j);
+    u_stream.suspend_stability = 1;
+    wait_cycles(4);
+    u_stream.require_s_ready_low = 1;
+    u_stream.require_m_valid_low = 1;
+    if (u_stream.j_in_packet == 0) begin
+      fail("bench: the j-packet ended before the core reset");
+    end
+    push_j(batch, batch.n_j - 1, batch.n_j);
+    wait_cycles(8);
+    u_stream.flush_request++;
+    u_axi.check_read(ADDR_STATUS, 32'h1, 32'h1);
+    wait_cycles(20);
+
+    // stream beat and AXI access in the first cycle after the reset ends
+    u_stream.hold = 1;
+    u_axi.hold = 1;
+    @(negedge clk);
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    count_batch(batch, 1);
+    ticket = u_axi.post_read(ADDR_ID);
+    start = u_stream.j_taken;
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== 1'b1);
+    rst_n = 1'b1;
+    $display("cycle %0d: core reset released, i-beat and ID read offered", cycle);
+    u_stream.hold = 0;
+    u_axi.hold = 0;
+    u_stream.require_s_ready_low = 0;
+    u_stream.suspend_stability = 0;
+    model_batches = 1;
+    model_j = batch.n_j;
+    while (u_stream.j_in_packet != 0 || u_stream.j_taken < start + batch.n_j) begin
+      @(negedge clk);
+    end
+    u_stream.require_m_valid_low = 0;
+    wait (u_axi.reads_done > ticket);
+    if (u_axi.read_data[ticket] !== ID_VALUE || u_axi.read_response[ticket] !== OKAY) begin
+      fail($sformatf("ID read in the first cycle after the core reset: %h response %0d", u_axi.read_data[ticket],
+                     u_axi.read_response[ticket]));
+    end
+    wait_until_drained("batch after the core reset", 20000);
+    check_status_idle("after the batch");
+    check_counters("after the batch");
+  endtask
+
+  task automatic test_reset_axi();
+    efa_batch batches[$];
+    efa_batch first;
+    efa_batch second;
+    int ticket;
+    int results_before;
+    int first_before;
+    power_up();
+    read_table();
+    read_case("reset", batches);
+    first = pick_batch(batches, 2);
+    second = batches[batches.size() - 1];
+    load_needed(batches);
+    clear_sticky(32'h3D0);
+    check_status_idle("before the AXI reset");
+
+    // AXI reset in the j-packet
+    set_config(first.eps2, first.scale);
+    results_before = u_stream.results_taken;
+    push_results(first, 1);
+    push_i(first);
+    push_j(first, 0, first.n_j - 1);
+    count_batch(first, 1);
+    wait_j_taken(u_stream.j_taken + 1, 2000);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    $display("cycle %0d: AXI reset after %0d of %0d j-particles", cycle, u_stream.j_in_packet, first.n_j);
+    u_axi.suspend_stability = 1;
+    u_axi.hold = 1;
+    wait_cycles(8);
+    u_axi.require_idle = 1;
+    push_j(first, first.n_j - 1, first.n_j);
+
+    // next batch's first beat offered while the AXI domain is in reset
+    if (second.eps2 != 0 || second.scale != 0) begin
+      note("the batch after the AXI reset has a configuration other than zero: only k and framing are compared");
+    end
+    push_results(second, second.eps2 == 0 && second.scale == 0);
+    push_i(second);
+    push_j(second, 0, second.n_j);
+    count_batch(second, second.eps2 == 0 && second.scale == 0);
+    while (u_stream.results_taken < results_before + first.results.size()) begin
+      @(negedge clk);
+    end
+    first_before = u_stream.first_taken;
+    u_stream.require_s_ready_low = 1;
+    wait_cycles(40);
+    if (u_stream.first_taken != first_before) begin
+      fail("first i-beat taken while the AXI domain was in reset");
+    end
+
+    // AXI access in the first cycle after the reset ends; results wait until STATUS is read
+    u_stream.stall_percent = 100;
+    ticket = u_axi.post_read(ADDR_ID);
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== 1'b1);
+    axi_rst_n = 1'b1;
+    $display("cycle %0d: AXI reset released, ID read offered", cycle);
+    u_axi.hold = 0;
+    u_axi.require_idle = 0;
+    u_axi.suspend_stability = 0;
+    u_stream.require_s_ready_low = 0;
+    wait (u_axi.reads_done > ticket);
+    if (u_axi.read_data[ticket] !== ID_VALUE || u_axi.read_response[ticket] !== OKAY) begin
+      fail($sformatf("ID read in the first cycle after the AXI reset: %h response %0d", u_axi.read_data[ticket],
+                     u_axi.read_response[ticket]));
+    end
+
+    // register file cleared
+    model_eps2 = 0;
+    model_scale = 0;
+    model_point = 0;
+    model_xy = 0;
+    model_table_valid = 0;
+    model_bist_done = 0;
+    model_bist_refused = 0;
+    model_sat = 0;
+    model_overflow = 0;
+    model_table_refused = 0;
+    u_axi.check_read(ADDR_EPS2, 32'h0);
+    u_axi.check_read(ADDR_SCALE, 32'h0, 32'h3F);
+    u_axi.check_read(ADDR_TABLE_POINT, 32'h0, 32'h000F_0F0F);
+    u_axi.check_read(ADDR_TABLE_XY, 32'h0);
+    u_axi.check_read(ADDR_STATUS, 32'h0, 32'h3F4);
+    u_stream.stall_percent = 0;
+    wait_until_drained("batch after the AXI reset", 20000);
+    check_status_idle("after the AXI reset");
+
+    // batch with a configuration written after the reset
+    run_batches('{first}, 0);
+    check_status_idle("after the batches");
+    check_counters("after the batches");
+  endtask
+
+  task automatic test_reset_tap();
+    efa_batch batches[$];
+    efa_batch batch;
+    logic [31:0] code;
+    logic [11:0] status;
+    power_up();
+    read_table();
+    read_case("reset", batches);
+    batch = pick_batch(batches, 2);
+    fork
+      check_tap_basics();
+      load_needed(batches);
+    join
+    clear_sticky(32'h3D0);
+
+    // TAP reset while shifting, in the j-packet
+    set_config(batch.eps2, batch.scale);
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j - 1);
+    count_batch(batch, 1);
+    wait_j_taken(u_stream.j_taken + 1, 2000);
+    u_jtag.load_instruction(IR_BYPASS);
+    u_jtag.dr_scan_open(5);
+    #13ns;
+    trst_n = 1'b0;
+    $display("cycle %0d: TAP reset in Shift-DR, after %0d of %0d j-particles", cycle, u_stream.j_in_packet, batch.n_j);
+    #97ns;
+
+    // TAP access in the first TCK cycle after the reset ends
+    trst_n = 1'b1;
+    u_jtag.idle(3);
+    u_jtag.read_idcode(code);
+    if (code !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after the TAP reset %h, expected %h", code, IDCODE_VALUE));
+    end
+    if (u_stream.j_in_packet != batch.n_j - 1) begin
+      fail("bench: the j-packet was not held open across the TAP reset");
+    end
+    push_j(batch, batch.n_j - 1, batch.n_j);
+    wait_until_drained("batch across the TAP reset", 20000);
+    u_jtag.mbist_status(status);
+    if (status !== 12'h0) begin
+      fail($sformatf("MBIST_STATUS %b after the TAP reset, expected 0", status));
+    end
+    run_batches(batches, 0);
+    check_status_idle("after the batches");
+    check_counters("after the batches");
+  endtask
+
+  // Polls STATUS until BIST has run; returns cycles from the start's response to the first idle reading.
+  task automatic wait_bist(input int started, output int duration);
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit seen_busy;
+    seen_busy = 0;
+    forever begin
+      u_axi.read(ADDR_STATUS, data, resp);
+      if (resp !== OKAY) begin
+        fail($sformatf("STATUS read while BIST runs: response %0d", resp));
+      end
+      if (data[ST_BIST_BUSY]) begin
+        seen_busy = 1;
+      end else if (data[ST_BIST_DONE]) begin
+        break;
+      end
+      if (int'(cycle) - started > 20000) begin
+        fail("BIST did not finish in 20000 cycles");
+        break;
+      end
+    end
+    duration = int'(cycle) - started;
+    if (!seen_busy) begin
+      fail("bist_busy never seen high");
+    end
+  endtask
+
+  task automatic test_conflicts();
+    efa_batch batches[$];
+    efa_batch batch;
+    efa_batch after;
+    logic [11:0] status;
+    int started;
+    int first_run;
+    int second_run;
+    int first_before;
+    int used_point;
+    power_up();
+    read_table();
+    read_case("random", batches);
+    batch = pick_batch(batches, 4);
+    after = batches[batches.size() - 1];
+    load_needed('{batch});
+    clear_sticky(32'h3D0);
+    used_point = -1;
+    foreach (needed[index]) begin
+      if (needed[index] && used_point < 0) begin
+        used_point = index;
+      end
+    end
+    u_axi.write(ADDR_TABLE_POINT, point_register(used_point), OKAY);
+    model_point = used_point;
+
+    // requests in a j-packet
+    set_config(batch.eps2, batch.scale);
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j - 1);
+    count_batch(batch, 1);
+    wait_j_taken(u_stream.j_taken + 1, 2000);
+    u_axi.check_read(ADDR_STATUS, 32'h2, 32'h2);
+    u_axi.write(ADDR_TABLE_XY, 32'h7FFF_7FFF, OKAY);
+    u_axi.write(ADDR_TABLE_Z, 32'h0000_7FFF, SLVERR);
+    model_table_refused = 1;
+    u_axi.write(ADDR_TABLE_POINT, 32'h0, SLVERR);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(used_point), 32'h000F_0F0F);
+    u_axi.write(ADDR_BIST_CTRL, 32'h1, SLVERR);
+    model_bist_refused = 1;
+    u_axi.check_read(ADDR_STATUS, 32'h242, 32'h24A);
+    clear_sticky(32'h40);
+    u_axi.check_read(ADDR_STATUS, 32'h202, 32'h24A);
+    u_jtag.mbist_start();
+    model_bist_refused = 1;
+    u_jtag.mbist_status(status);
+    if (status !== 12'b1000) begin
+      fail($sformatf("MBIST_STATUS %b after a TAP start in a batch, expected refused only", status));
+    end
+    u_axi.check_read(ADDR_STATUS, 32'h242, 32'h24A);
+    u_axi.check_read(ADDR_BIST_FAIL_LO, 32'h0);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, 32'h0);
+    if (u_stream.j_in_packet != batch.n_j - 1) begin
+      fail("bench: the j-packet was not held open");
+    end
+    push_j(batch, batch.n_j - 1, batch.n_j);
+    wait_until_drained("batch with refused requests", 20000);
+    check_status_idle("after the batch");
+    clear_sticky(32'h3D0);
+
+    // BIST by AXI on memories without faults
+    u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    started = int'(cycle);
+    u_axi.write(ADDR_TABLE_Z, 32'h0000_0001, SLVERR);
+    u_axi.write(ADDR_TABLE_POINT, 32'h0, SLVERR);
+    model_table_refused = 1;
+    wait_bist(started, first_run);
+    model_bist_done = 1;
+    model_table_valid = 0;
+    $display("BIST by AXI: %0d cycles from the start's response to STATUS idle", first_run);
+    check_status_idle("after BIST");
+    u_axi.check_read(ADDR_BIST_FAIL_LO, 32'h0);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, 32'h0);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
+    u_jtag.mbist_status(status);
+    if (status !== tap_status_model(-1)) begin
+      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(-1)));
+    end
+    clear_sticky(32'h3D0);
+
+    // second run with starts while it runs and a batch waiting
+    u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    started = int'(cycle);
+    first_before = u_stream.first_taken;
+    push_results(after, 0);
+    push_i(after);
+    push_j(after, 0, after.n_j);
+    count_batch(after, 0);
+    fork
+      begin
+        wait_cycles(int'(first_run / 3));
+        u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+      end
+      u_jtag.mbist_start();
+    join
+    wait_bist(started, second_run);
+    model_bist_done = 1;
+    if (second_run > first_run + 16 || second_run < first_run - 16) begin
+      fail($sformatf("BIST with starts while running took %0d cycles, against %0d alone", second_run, first_run));
+    end
+    wait_until_drained("batch after BIST", 20000);
+    if (u_stream.first_taken != first_before + 1 || u_stream.first_i_cycle < started + first_run - 16) begin
+      fail($sformatf("i-beat taken at cycle %0d while BIST ran (started %0d)", u_stream.first_i_cycle, started));
+    end
+    check_status_idle("after the second BIST");
+    check_counters("after the batches");
+  endtask
+
+  function automatic int index_after(string text, string key);
+    int value;
+    int position;
+    value = -1;
+    for (int n = 0; n + key.len() <= text.len(); n++) begin
+      if (text.substr(n, n + key.len() - 1) == key) begin
+        position = n + key.len();
+        value = 0;
+        while (position < text.len() && text[position] >= 8'd48 && text[position] <= 8'd57) begin
+          value = value * 10 + (int'(text[position]) - 48);
+          position++;
+        end
+        break;
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic test_bist();
+    string fault;
+    int partition;
+    int bank;
+    logic [63:0] fail_bits;
+    logic [11:0] status;
+    int started;
+    int duration;
+    bit done;
+    partition = -1;
+    bank = -1;
+    fail_bits = '0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      partition = index_after(fault, "gen_part[");
+      bank = index_after(fault, "gen_bank[");
+      if (partition < 0 || partition >= N_PART || bank < 0 || bank > 7) begin
+        fail({"bench: +sram_fault names no partition and bank: ", fault});
+        partition = -1;
+      end else begin
+        fail_bits[8 * partition + bank] = 1'b1;
+        $display("stuck bit expected in partition %0d bank %0d", partition, bank);
+      end
+    end
+    power_up();
+    read_table();
+
+    // table_valid set by the last point
+    post_point(GRID_POINTS**3 - 1);
+    u_axi.wait_writes();
+    check_status_idle("after the last point");
+
+    // BIST through the TAP
+    u_jtag.idle(2);
+    u_jtag.mbist_start();
+    started = int'(cycle);
+    u_jtag.mbist_status(status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("MBIST_STATUS %b just after a TAP start, expected busy", status));
+    end
+    done = 0;
+    while (!done) begin
+      u_jtag.mbist_status(status);
+      done = status[1];
+      if (int'(cycle) - started > 20000) begin
+        fail("BIST started by the TAP did not finish");
+        break;
+      end
+    end
+    model_bist_done = 1;
+    model_bist_fail = partition >= 0;
+    model_table_valid = 0;
+    if (status !== tap_status_model(partition)) begin
+      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(partition)));
+    end
+    check_status_idle("after BIST by the TAP");
+    u_axi.check_read(ADDR_BIST_FAIL_LO, fail_bits[31:0]);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, fail_bits[63:32]);
+    clear_sticky(32'h10);
+    check_status_idle("after clearing bist_done");
+
+    // BIST through AXI
+    u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    started = int'(cycle);
+    wait_bist(started, duration);
+    $display("BIST by AXI: %0d cycles from the start's response to STATUS idle", duration);
+    model_bist_done = 1;
+    check_status_idle("after BIST by AXI");
+    u_axi.check_read(ADDR_BIST_FAIL_LO, fail_bits[31:0]);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, fail_bits[63:32]);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      u_stream.random_state = 32'h2545_F491 ^ 32'(seed);
+      u_axi.random_state = 32'h1F12_3BB5 ^ 32'(seed);
+    end
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "smoke": test_smoke();
+      "random": test_random();
+      "short": test_short();
+      "overflow_one_j": test_overflow_one_j();
+      "directed": test_directed();
+      "table": test_table();
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_tap": test_reset_tap();
+      "conflicts": test_conflicts();
+      "bist": test_bist();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_cycles(50);
+    if (u_stream.expected.size() != 0) begin
+      fail($sformatf("%0d results never came", u_stream.expected.size()));
+    end
+    $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1ms;
+    fail("watchdog: the run did not end within 1 ms of simulated time");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,262 @@
+// AXI4-Lite host of the testbench, clocked by clk with axi_phase as its clock enable.
+module efa_tb_axi
+  import efa_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        axi_phase,
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [11:0] awaddr,
+  output logic        wvalid,
+  input  logic        wready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  input  logic        bvalid,
+  output logic        bready,
+  input  logic [1:0]  bresp,
+  output logic        arvalid,
+  input  logic        arready,
+  output logic [11:0] araddr,
+  input  logic        rvalid,
+  output logic        rready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp
+);
+
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strb;
+    logic [1:0] expect_resp;
+    logic check;
+    logic [31:0] ticket;
+  } write_t;
+
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] ticket;
+  } read_t;
+
+  // CONTROL FROM THE TEST
+  bit enabled = 0;                     // no check and no transfer before the power-up reset has acted
+  int response_stall_percent = 0;      // chance of bready or rready low
+  bit hold = 0;                        // present no new request
+  bit require_idle = 0;                // ready and valid outputs of the block must be low
+  bit suspend_stability = 0;           // B and R may drop while an AXI reset acts
+  int unsigned random_state = 32'h1F12_3BB5;
+
+  // REQUESTS AND RESPONSES
+  write_t write_queue[$];
+  read_t read_queue[$];
+  int write_tickets = 0;
+  int read_tickets = 0;
+  int writes_done = 0;
+  int reads_done = 0;
+  logic [1:0] write_response[int];
+  logic [1:0] read_response[int];
+  logic [31:0] read_data[int];
+  int write_accept_cycle[int];
+  int read_accept_cycle[int];
+  int write_done_cycle[int];
+
+  write_t write_active;
+  read_t read_active;
+  bit write_busy = 0;
+  bit read_busy = 0;
+  bit aw_taken = 0;
+  bit w_taken = 0;
+  int edges = 0;
+
+  function automatic bit roll(int percent);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (random_state % 100) < percent;
+  endfunction
+
+  initial begin
+    awvalid = 1'b0;
+    awaddr = '0;
+    wvalid = 1'b0;
+    wdata = '0;
+    wstrb = '0;
+    bready = 1'b0;
+    arvalid = 1'b0;
+    araddr = '0;
+    rready = 1'b0;
+  end
+
+  // TASKS
+  function automatic int post_write(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp,
+                                    logic [3:0] strb = 4'hF, bit check = 1);
+    int ticket;
+    ticket = write_tickets;
+    write_tickets++;
+    write_queue.push_back('{addr: addr, data: data, strb: strb, expect_resp: expect_resp, check: check,
+                            ticket: ticket});
+    return ticket;
+  endfunction
+
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expect_resp,
+                       input logic [3:0] strb = 4'hF);
+    int ticket;
+    ticket = post_write(addr, data, expect_resp, strb, 1);
+    wait (writes_done > ticket);
+  endtask
+
+  task automatic write_response_of(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    ticket = post_write(addr, data, OKAY, 4'hF, 0);
+    wait (writes_done > ticket);
+    resp = write_response[ticket];
+  endtask
+
+  task automatic wait_writes();
+    wait (writes_done == write_tickets);
+  endtask
+
+  function automatic int post_read(logic [11:0] addr);
+    int ticket;
+    ticket = read_tickets;
+    read_tickets++;
+    read_queue.push_back('{addr: addr, ticket: ticket});
+    return ticket;
+  endfunction
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    ticket = post_read(addr);
+    wait (reads_done > ticket);
+    data = read_data[ticket];
+    resp = read_response[ticket];
+  endtask
+
+  // Reads and compares the bits under the mask.
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] expect_data,
+                            input logic [31:0] mask = 32'hFFFF_FFFF, input logic [1:0] expect_resp = OKAY);
+    logic [31:0] data;
+    logic [1:0] resp;
+    read(addr, data, resp);
+    if (resp !== expect_resp) begin
+      fail($sformatf("read 0x%03h: response %0d, expected %0d", addr, resp, expect_resp));
+    end
+    if ((data & mask) !== (expect_data & mask)) begin
+      fail($sformatf("read 0x%03h: data %h, expected %h under mask %h", addr, data, expect_data, mask));
+    end
+  endtask
+
+  // HOST
+  logic previous_bvalid = 1'b0;
+  logic previous_bready = 1'b0;
+  logic [1:0] previous_bresp = '0;
+  logic previous_rvalid = 1'b0;
+  logic previous_rready = 1'b0;
+  logic [33:0] previous_r = '0;
+
+  always @(posedge clk) begin
+    if (enabled && axi_phase) begin
+      edges++;
+
+      // output stability of the block
+      if (previous_bvalid && !previous_bready && !suspend_stability && (!bvalid || bresp !== previous_bresp)) begin
+        fail("bvalid or bresp changed before the response was taken");
+      end
+      if (previous_rvalid && !previous_rready && !suspend_stability &&
+          (!rvalid || {rresp, rdata} !== previous_r)) begin
+        fail("rvalid, rresp or rdata changed before the response was taken");
+      end
+      if (require_idle && (awready || wready || arready || bvalid || rvalid)) begin
+        fail($sformatf("AXI outputs active in reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                       awready, wready, arready, bvalid, rvalid));
+      end
+      previous_bvalid <= bvalid;
+      previous_bready <= bready;
+      previous_bresp <= bresp;
+      previous_rvalid <= rvalid;
+      previous_rready <= rready;
+      previous_r <= {rresp, rdata};
+
+      // write channel
+      if (awvalid && awready) begin
+        awvalid <= 1'b0;
+        write_accept_cycle[write_active.ticket] = int'(cycle);
+      end
+      if (wvalid && wready) begin
+        wvalid <= 1'b0;
+      end
+      if (bvalid && bready) begin
+        if (!write_busy || !aw_taken || !w_taken) begin
+          fail("write response without a write taken on AW and W");
+        end else begin
+          write_response[write_active.ticket] = bresp;
+          write_done_cycle[write_active.ticket] = int'(cycle);
+          if (write_active.check && bresp !== write_active.expect_resp) begin
+            fail($sformatf("write 0x%03h data %h: response %0d, expected %0d", write_active.addr, write_active.data,
+                           bresp, write_active.expect_resp));
+          end
+          write_busy = 0;
+          writes_done++;
+        end
+      end
+      if (awvalid && awready) begin
+        aw_taken = 1;
+      end
+      if (wvalid && wready) begin
+        w_taken = 1;
+      end
+      if (!write_busy && write_queue.size() > 0 && !hold) begin
+        write_active = write_queue.pop_front();
+        write_busy = 1;
+        aw_taken = 0;
+        w_taken = 0;
+        awvalid <= 1'b1;
+        awaddr <= write_active.addr;
+        wvalid <= 1'b1;
+        wdata <= write_active.data;
+        wstrb <= write_active.strb;
+      end
+
+      // read channel
+      if (arvalid && arready) begin
+        arvalid <= 1'b0;
+        read_accept_cycle[read_active.ticket] = int'(cycle);
+      end
+      if (rvalid && rready) begin
+        if (!read_busy || arvalid) begin
+          fail("read response without a read taken on AR");
+        end else begin
+          read_response[read_active.ticket] = rresp;
+          read_data[read_active.ticket] = rdata;
+          read_busy = 0;
+          reads_done++;
+        end
+      end
+      if (!read_busy && read_queue.size() > 0 && !hold) begin
+        read_active = read_queue.pop_front();
+        read_busy = 1;
+        arvalid <= 1'b1;
+        araddr <= read_active.addr;
+      end
+
+      bready <= !roll(response_stall_percent);
+      rready <= !roll(response_stall_percent);
+    end
+  end
+
+  // Host's own valid and payload stay put until taken.
+  logic [1:0] previous_pending = '0;
+  logic [60:0] previous_request = '0;
+
+  always @(posedge clk) begin
+    if (enabled && axi_phase) begin
+      if ((previous_pending[0] && (!awvalid || awaddr !== previous_request[11:0])) ||
+          (previous_pending[1] && (!wvalid || {wstrb, wdata} !== previous_request[47:12])) ||
+          (previous_request[60] && (!arvalid || araddr !== previous_request[59:48]))) begin
+        fail("bench host changed a request before it was taken");
+      end
+      previous_pending <= {wvalid && !wready, awvalid && !awready};
+      previous_request <= {arvalid && !arready, araddr, wstrb, wdata, awaddr};
+    end
+  end
+
+endmodule
