@@ -226,46 +226,68 @@ accumulate stage, behind the drains of the previous batch.
 Pipeline
 --------
 
-One pair enters per cycle. Stage 0 is the port register. The accumulate stage
-(``ACC_STAGE`` in ``rtl/efa_pkg.sv``) is at most 22 and the drain's result leaves on
-``res_valid`` one cycle after it. The two branches run side by side:
+One pair enters per cycle. Stage 0 is the port register, loaded at clock edge T, and the
+logic of stage s ends at edge T + s. The accumulate stage ``ACC_STAGE`` is 19 and the
+drain's result is on ``res_valid`` in stage 20 (``RES_LATENCY`` = 20 edges after the port
+register), well inside the limit of 22. The depth is set by the arithmetic, two stages for
+every multiply and every float add.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - correction branch
-     - Newtonian branch
+     - Newtonian branch and control
    * - 0
-     - port registers
+     - port registers, ``rst_n`` included
      -
    * - 1
-     - j hold, slot select, wrapped difference
-     -
+     - slot select and wrapped difference (slot 0 from the port register, later slots
+       from the j hold)
+     - mass to float; start, load and memory operations decoded
    * - 2
-     - fold, cell index and weight
+     - fold, cell (20 a) and 17-bit weight
      - fixed to float
    * - 3
-     - eight bank addresses, registered at the SRAM pins
-     - squares
+     - bank words and chip enables registered at the SRAM pins
+     - squares, first half
    * - 4
-     - SRAM read, steering to corners, corner registers (384 bits)
-     - squares
-   * - 5 to 10
-     - x, y and z lerps, two stages each
-     - sums (two stages each), table lookup
-   * - 11 to 14
-     - sign restore, fixed to float, delay
-     - interpolation, n = d * y
-   * - 15 to ACC_STAGE - 1
-     - merge t = n + c, times m, to fixed point
+     - SRAM read, three-level steering, 384-bit corner registers, BIST compare
+     - squares, second half
+   * - 5, 6
+     - x lerps
+     - q_x + q_y and q_z + eps^2
+   * - 7, 8
+     - y lerps
+     - final sum s
+   * - 9 to 11
+     - z lerps (C ready in stage 10, held in 11)
+     - rsqrt3: table in 9, slope times fraction in 10, subtract and normalize in 11
+   * - 12, 13
+     - sign restore, fixed to float in 13
+     - n = fd * y
+   * - 14, 15
+     - merge t = n + c
      -
-   * - ACC_STAGE
-     - accumulator read, add with saturation, write
+   * - 16, 17
+     - t * m
+     -
+   * - 18
+     - term with S, to fixed point
+     -
+   * - 19
+     - accumulator read, add with saturation, write; start clears; drain reads
+     -
+   * - 20
+     - ``res_valid`` and ``res_data`` output register
      -
 
-The exact stage of each step is set in the RTL; ``ACC_STAGE`` and the latencies below are
-taken from ``rtl/efa_pkg.sv``.
+A start takes effect down the pipe: its eps^2 is used from stage 5 and its S from stage 18,
+so pairs of the previous batch still in flight keep their own values. Two starts less than
+18 cycles apart are not sent by the top. Fail bits are set and cleared in stage 4, and a
+BIST status drain copies them there, so it sees exactly the reads and clears before it.
+``busy`` is the registered OR of the port register's operation, the j sequencing and every
+stage's valid bit. A load to a slot at or above N_I is ignored.
 
 Clock gate
 ----------
@@ -331,9 +353,14 @@ column c issued at cycle t returns at t + 2c + K for a constant K, so a later dr
 same or a farther column always returns later, and two results never meet in a merge
 register. An assertion in ``efa_spine_station`` checks this in every bench run.
 
-``efa_result_out`` issues drains against credits of a result buffer that is at least as
-deep as the longest round trip, so drains run at one a cycle while ``m_ready`` is high and
-no result is lost while it is low.
+An operation reaches the port register of a column-c partition c + 2 edges after it
+leaves its source's register. A drain's result comes back to the result buffer
+2c + RES_LATENCY + 4 edges after the drain leaves ``efa_result_out``, which is 30 edges for
+column 3. ``efa_result_out`` issues drains against 32 credits of a 31-entry result buffer
+and an output register, so drains run at one a cycle while ``m_ready`` is high and no
+result is lost while it is low. The plan's first estimate of about 16 entries left out the
+pipeline's own depth. A table write reaches the SRAMs of column 3 eight edges after the
+loader issues it, and the write response follows one or two cycles later.
 
 Ownership of the partitions
 ---------------------------

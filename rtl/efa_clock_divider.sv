@@ -5,7 +5,8 @@ module efa_clock_divider (
   input  logic axi_rst_n,
   input  logic test_mode,
   output logic axi_clk,
-  output logic axi_phase
+  output logic axi_phase,
+  output logic axi_reset_hold            // joint reset, until the divider has resumed
 );
 
   logic joint_reset;
@@ -24,6 +25,13 @@ module efa_clock_divider (
   // A clear by a single pulse could not leave the unknown start state.
   always_ff @(posedge clk) begin
     axi_phase <= joint_reset_sync | ~axi_phase;
+  end
+
+  // The hold falls one edge after the joint reset ends, on the edge that
+  // ends the last fast axi_clk cycle, so the AXI domain leaves its reset only
+  // on half-rate edges.
+  always_ff @(posedge clk) begin
+    axi_reset_hold <= joint_reset_sync;
   end
 
   efa_clock_gate u_gate (

@@ -28,10 +28,8 @@ module efa_loader
 );
 
   // The farthest port register takes the operation N_COLUMN + 1 edges after
-  // ours, and the partition writes its SRAMs 4 edges later, at the end of
-  // the address stage (stage 3).
-  localparam int SRAM_WRITE_EDGE = 4;
-  localparam int RESPONSE_DELAY = N_COLUMN + 1 + SRAM_WRITE_EDGE;
+  // ours, and its SRAMs take the write SRAM_STAGE edges after that.
+  localparam int RESPONSE_DELAY = N_COLUMN + 1 + SRAM_STAGE;
   localparam int WAIT_BITS = $clog2(RESPONSE_DELAY);
 
   typedef enum logic [1:0] {

@@ -62,8 +62,8 @@ module efa_mbist
   logic        pattern_odd;
 
   // TAP START CROSSING
-  // These flops stay out of the core reset, so that a TAP start during a
-  // core reset is still seen and flagged as refused.
+  // In a core reset the seen copy tracks the synchronized toggle and makes no
+  // event, so a TAP start then is lost without a flag.
   efa_sync u_tap_start_sync (
     .clk (clk),
     .d   (tap_start_toggle),
@@ -72,7 +72,11 @@ module efa_mbist
 
   always_ff @(posedge clk) begin
     tap_toggle_seen <= tap_toggle_sync;
-    tap_refused_event <= (tap_start & (~rst_n | batch_open)) | (tap_refused_event & ~axi_phase);
+    if (!rst_n) begin
+      tap_refused_event <= 1'b0;
+    end else begin
+      tap_refused_event <= (tap_start & batch_open) | (tap_refused_event & ~axi_phase);
+    end
   end
 
   assign tap_start = tap_toggle_sync ^ tap_toggle_seen;

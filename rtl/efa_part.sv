@@ -26,6 +26,11 @@ module efa_part
     $error("ACC_STAGE must follow the merge's last stage");
   end
 
+  // The bank address path below is built by hand for the SRAMs in stage 3.
+  if (SRAM_STAGE != 3) begin : gen_sram_stage_check
+    $error("the bank address path is built for SRAM_STAGE = 3");
+  end
+
   if (N_I < 2 || N_I > 8) begin : gen_slot_check
     $error("N_I must lie in 2 to 8");
   end
@@ -188,7 +193,7 @@ module efa_part
   // From stage 4 on, a status drain carries its copy of the BIST fail bits in the lane.
   efa_part_delay #(
     .WIDTH(SLOT_WIDTH),
-    .DEPTH(3)
+    .DEPTH(SRAM_STAGE)
   ) u_slot_delay (
     .clk(gated_clk),
     .in(stage_slot),
@@ -199,7 +204,7 @@ module efa_part
 
   efa_part_delay #(
     .WIDTH(8),
-    .DEPTH(ACC_STAGE - 4)
+    .DEPTH(ACC_STAGE - SRAM_STAGE - 1)
   ) u_lane_delay (
     .clk(gated_clk),
     .in(lane_4),

@@ -49,10 +49,10 @@ module efa_part_control
   logic [ACC_STAGE-1:1] start_valid;
   logic [ACC_STAGE:1] drain_valid;
   logic [ACC_STAGE:1] status_valid;
-  logic [2:1] table_valid;
-  logic [2:1] bist_write_valid;
-  logic [3:1] bist_read_valid;
-  logic [3:1] bist_clear_valid;
+  logic [SRAM_STAGE-1:1] table_valid;
+  logic [SRAM_STAGE-1:1] bist_write_valid;
+  logic [SRAM_STAGE:1] bist_read_valid;
+  logic [SRAM_STAGE:1] bist_clear_valid;
   logic [7:0] status;
   logic in_flight;
   logic pending;
@@ -120,17 +120,17 @@ module efa_part_control
       start_valid <= {start_valid[ACC_STAGE-2:1], start};
       drain_valid <= {drain_valid[ACC_STAGE-1:1], drain & ~port_addr[7]};
       status_valid <= {status_valid[ACC_STAGE-1:1], drain & port_addr[7]};
-      table_valid <= {table_valid[1], operation & (port_op == OP_TABLE)};
-      bist_write_valid <= {bist_write_valid[1], operation & (port_op == OP_BIST_WRITE)};
-      bist_read_valid <= {bist_read_valid[2:1], operation & (port_op == OP_BIST_READ)};
-      bist_clear_valid <= {bist_clear_valid[2:1], operation & (port_op == OP_BIST_CLEAR)};
+      table_valid <= {table_valid[SRAM_STAGE-2:1], operation & (port_op == OP_TABLE)};
+      bist_write_valid <= {bist_write_valid[SRAM_STAGE-2:1], operation & (port_op == OP_BIST_WRITE)};
+      bist_read_valid <= {bist_read_valid[SRAM_STAGE-1:1], operation & (port_op == OP_BIST_READ)};
+      bist_clear_valid <= {bist_clear_valid[SRAM_STAGE-1:1], operation & (port_op == OP_BIST_CLEAR)};
     end
   end
 
-  assign sram_pair = pair_valid[2];
-  assign sram_table = table_valid[2];
-  assign sram_bist_write = bist_write_valid[2];
-  assign sram_bist_read = bist_read_valid[2];
+  assign sram_pair = pair_valid[SRAM_STAGE-1];
+  assign sram_table = table_valid[SRAM_STAGE-1];
+  assign sram_bist_write = bist_write_valid[SRAM_STAGE-1];
+  assign sram_bist_read = bist_read_valid[SRAM_STAGE-1];
   assign start_stage = start_valid;
   assign accumulate = pair_valid[ACC_STAGE-1];
   assign clear = reset | start_valid[ACC_STAGE-1];
@@ -139,12 +139,12 @@ module efa_part_control
   // Reads and clears act in stage 4, in the order they were issued. A status drain takes
   // its copy there and carries it in the slot lane, so that later reads and clears do not
   // reach its result.
-  assign status_copy = status_valid[3];
+  assign status_copy = status_valid[SRAM_STAGE];
 
   always_ff @(posedge clk) begin
-    if (reset || bist_clear_valid[3]) begin
+    if (reset || bist_clear_valid[SRAM_STAGE]) begin
       fail <= '0;
-    end else if (bist_read_valid[3]) begin
+    end else if (bist_read_valid[SRAM_STAGE]) begin
       fail <= fail | bank_mismatch;
     end
     if (status_valid[ACC_STAGE-1]) begin
@@ -156,8 +156,8 @@ module efa_part_control
   // Every register behind the gate that must capture this cycle is covered, and every
   // term is known once reset has been sampled.
   assign in_flight = |{pair_valid[ACC_STAGE-1:1], start_valid[ACC_STAGE-1:1], drain_valid[ACC_STAGE-1:1],
-                       status_valid[ACC_STAGE-2:1], table_valid[2:1], bist_write_valid[2:1],
-                       bist_read_valid[2:1]};
+                       status_valid[ACC_STAGE-2:1], table_valid, bist_write_valid,
+                       bist_read_valid[SRAM_STAGE-1:1]};
   assign clock_enable = reset | (operation & ((port_op != OP_J) | (|loaded))) | pair | in_flight;
 
   // RESULT AND BUSY

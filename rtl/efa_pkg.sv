@@ -2,7 +2,7 @@
 package efa_pkg;
 
   // ARRAY SIZE
-  localparam int N_I = 4;                      // i-particles per partition
+  localparam int N_I = 2;                      // i-particles per partition
   localparam int N_PART = 8;
   localparam int N_COLUMN = N_PART / 2;
   localparam int N_PARTICLE = N_I * N_PART;
@@ -31,6 +31,7 @@ package efa_pkg;
   // after edge T + RES_LATENCY.
   localparam int ACC_STAGE = 19;
   localparam int RES_LATENCY = ACC_STAGE + 1;
+  localparam int SRAM_STAGE = 3;               // address stage, taken by the SRAMs at edge T + SRAM_STAGE
 
   // TABLE
   localparam int GRID_POINTS = 11;

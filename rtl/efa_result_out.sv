@@ -86,7 +86,7 @@ module efa_result_out
   assign issue_bist = bist_draining;
 
   // Both outcomes of m_ready are formed ahead, so the port drives only a select.
-  assign credits_if_pop = credits + CREDIT_BITS'(~batch_draining);
+  assign credits_if_pop = batch_draining ? credits : credits + 1'b1;
   assign credits_if_not = credits - CREDIT_BITS'(batch_draining & (credits != '0));
 
   always_ff @(posedge clk) begin

@@ -82,8 +82,20 @@ module efa_spine_station
   end
 
   // Drains are issued in partition order, so no two results may arrive together.
+  // Checked only after eight cycles of reset. The start state can leave shorter runs
+  // of reset in the chain from the west, before the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic [3:0] reset_cycles = '0;               // assertion only
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (!reset_cycles[3]) begin
+        reset_cycles <= reset_cycles + 1'b1;
+      end
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= '0;
+    end else begin
       assert ($onehot0({lower_res_valid, upper_res_valid, east_res_valid}))
         else $error("results meet in the merge register of column %0d", COLUMN);
     end

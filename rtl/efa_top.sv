@@ -68,6 +68,7 @@ module efa_top
 
   // CLOCKS AND RESETS
   logic                axi_clk;
+  logic                axi_reset_hold;
   logic                core_reset_sync_n;
   logic [1:0]          core_reset_delay;
   logic                core_rst_n;
@@ -167,12 +168,13 @@ module efa_top
 
   // CLOCKS AND RESETS
   efa_clock_divider u_clock_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .axi_rst_n (axi_rst_n),
-    .test_mode (test_mode),
-    .axi_clk   (axi_clk),
-    .axi_phase (axi_phase)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .test_mode      (test_mode),
+    .axi_clk        (axi_clk),
+    .axi_phase      (axi_phase),
+    .axi_reset_hold (axi_reset_hold)
   );
 
   efa_sync u_core_reset_sync (
@@ -188,9 +190,12 @@ module efa_top
     core_rst_n <= core_reset_sync_n & core_reset_delay[0] & core_reset_delay[1];
   end
 
+  // After a joint reset the AXI domain stays in reset until axi_clk runs at
+  // half rate again. The hold is a core register, so the synchronizer still
+  // releases the domain on an axi_clk edge.
   efa_sync u_axi_reset_sync (
     .clk (axi_clk),
-    .d   (axi_rst_n),
+    .d   (axi_rst_n & ~axi_reset_hold),
     .q   (axi_reset_n)
   );
 
@@ -377,8 +382,20 @@ module efa_top
                    | ({128{loader_op_valid}} & {61'h0, loader_op_data})
                    | ({128{bist_op_valid}} & {64'h0, bist_op_data});
 
+  // Checked only after eight cycles of core reset. The start state can leave shorter
+  // runs of reset in the synchronizers, before the reset has acted.
+  // verilator lint_off PROCASSINIT
+  logic [3:0] core_reset_cycles = '0;          // assertion only
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      if (!core_reset_cycles[3]) begin
+        core_reset_cycles <= core_reset_cycles + 1'b1;
+      end
+    end else if (!core_reset_cycles[3]) begin
+      core_reset_cycles <= '0;
+    end else begin
       assert ($onehot0({stream_op_valid, drain_op_valid, loader_op_valid, bist_op_valid}))
         else $error("two owners drive the broadcast bus");
     end
