@@ -1,0 +1,62 @@
+include = "signoff/efa_part.limits.toml"
+design = "designs/efa_part.json"
+
+[files]
+synth = "build/efa_part/efa_part.v"
+def = "build/efa_part/final.def"
+gds = "build/efa_part/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/efa_part.sdc"]
+vars = { EFA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efa_part.sdc"]
+vars = { EFA_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/efa_part.sdc"]
+vars = { EFA_MODE = "bist" }
+
+# PORT BUDGETS
+# The broadcast bus and the reset come from a spine-station register of the top, and the results
+# and busy go to a station merge register; the top takes 60% of the core period for each.
+[[timing.port]]
+name = ["rst_n", "bc_*"]
+input_ns = [0.0, 0.5646]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["res_*", "busy"]
+output_ns = [0.0, 0.5646]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are chained after global placement"

@@ -1,0 +1,80 @@
+include = "signoff/efa_top.limits.toml"
+design = "designs/efa_top.json"
+
+[files]
+synth = "build/efa_top/efa_top.v"
+def = "build/efa_top/final.def"
+gds = "build/efa_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/efa_top.sdc"]
+vars = { EFA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efa_top.sdc"]
+vars = { EFA_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/efa_top.sdc"]
+vars = { EFA_MODE = "bist" }
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S MODES
+# The streams and AXI4-Lite keep their functional budgets in scan shift, and the scan ports
+# keep half of the core period in the functional modes, so that every port is timed in every
+# mode.
+[[timing.port]]
+name = "s_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "m_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# PARTITION AND SRAM
+[[macro]]
+name = "efa_part"
+lef = "build/efa_part/efa_part.lef"
+gds = "build/efa_part/final.gds"
+lib = { slow = "build/efa_part/efa_part_slow.lib", typical = "build/efa_part/efa_part_typical.lib", fast = "build/efa_part/efa_part_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are chained after global placement"
+
+# RESETS AND TEST CLOCK
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "the TAP reset is asserted asynchronously and released through its own synchronizer on tck"
