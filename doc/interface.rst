@@ -85,12 +85,13 @@ Ports
      - scan shift enable, test mode (both 0 in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 112, 112
+     - 136, 136
      - clk
      - scan chain inputs and outputs
 
-``scan_out`` carries the chains' last flops and is not used in functional mode. The 112
-chains are 12 in each partition and 16 in the top.
+``scan_out`` carries the chains' last flops and is not used in functional mode. The 136
+chains are 15 in each partition and 16 in the top, so that no chain holds more than 450
+flops (6,407 flops in a partition at the first synthesis).
 
 Clocking of the ports
 ---------------------

@@ -436,5 +436,138 @@ power-up both resets must be asserted together for at least 16 core cycles.
 Size
 ====
 
-To be completed from the first synthesis: cell counts per level, the chosen N_I and the
-corrected planned size.
+The first synthesis of the complete RTL gave 42,709 cells for ``efa_part`` at N_I = 4
+(6,847 flip-flops), against the planned 29,000. The multipliers set the size: the 21 lerps
+take about 19,100 cells, the nine float multiplies 8,400, the six float adds 3,200, and N_I
+moves only about 640 cells a step. We therefore set N_I = 2, the value that brings the
+partition nearest its estimate, and corrected the planned size rather than cut function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flip-flops
+     - cell area
+     - run
+   * - ``efa_part`` (N_I = 4)
+     - 42,709
+     - 6,847
+     -
+     - first synthesis, commit 3e968d9
+   * - ``efa_part`` (N_I = 2)
+     - 41,435
+     - 6,407
+     - 5,770 um2 and 5,618 um2 of SRAM
+     - synthesis at commit 5b53908
+   * - ``efa_top`` without partitions
+     - 12,850
+     - 6,108
+     -
+     - synthesis at commit 5b53908
+
+The planned sizes are now 41,500 cells for the partition and 12,900 for the top, about
+345,000 cells for the array. The locked cell limits (58,000 and 30,000) still hold.
+
+At N_I = 2 a batch holds up to 16 i-particles. It takes one cycle for the start, one cycle
+for each i-beat, two cycles for each j-beat (eight pairs a cycle), then the pipeline and the
+spine (about 30 cycles to the first result) and one cycle for each result with ``m_ready``
+high. The 16-particle power-virus batch of 10,000 j-particles spends 20,000 of its 20,100
+cycles in the j-packet.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The first synthesis at N_I = 2 gives 5,770 um2 of cells, or 6,352 um2 with every flop at the
+size of its scan flop. At 16% growth to routing, 5,618 um2 of SRAM and 53% utilization
+(cells, taps and macros over the core, on the routed database) the core is
+197.8 x 123.9 um (1.60:1), and the die 199.9 x 126.1 um. This is about 10% larger in each
+direction than the plan's 181 x 113 um.
+
+- The eight SRAMs form a 2 x 4 cluster against the south edge in the west half, bottom row
+  R0 and top row MX, so that every macro keeps its pins on its west side. Each column has a
+  6 um channel on that side for the address drivers and the first steering level.
+- The rest of the logic is left to timing-driven global placement, without fences.
+- Every signal pin is on M5 along the north edge: scan inputs at the west end, then the
+  broadcast bus and reset over the west half, the clock in the middle, the results and
+  ``busy`` over the east half and the scan outputs at the east end. Power pins are on M6.
+- Signals route on M2 to M6.
+- Scan: 15 chains of at most 428 flops (6,407 flops), stitched by location after global
+  placement.
+
+The first placement (commit 5b53908, SS, ideal clocks) met 941 ps by 22.6 ps at 50.1%
+utilization, with 21.6% SLVT cells. The tightest paths are the lerps' partial products.
+
+Top
+---
+
+With the larger partition the top's die grows to about 840 x 276 um: two rows of four
+partitions with 10 um channels, a 10 um channel up the west edge and the 24 um spine. The
+clock travels about 140 um up the west channel and about 750 um along the spine to the far
+column.
+
+Partition port budgets
+======================
+
+Every partition port is registered inside the partition. The broadcast inputs and the reset
+come from the broadcast register of the partition's spine station, and the results and
+``busy`` go to the station's merge register, so each port path runs from one register to
+another across the partition's edge. Both levels count port delays from the mean clock
+arrival at the partition's registers (``at_mean_arrival clk``), so neither level's clock
+tree is charged to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay at the partition (top's share)
+     - minimum delay
+     - left to the partition
+   * - ``rst_n``, ``bc_valid``, ``bc_op``, ``bc_addr``, ``bc_data``
+     - in
+     - 565 ps (60% of 941 ps)
+     - 0
+     - 348 ps after 28 ps of uncertainty
+   * - ``res_valid``, ``res_data``, ``busy``
+     - out
+     - 565 ps (60%)
+     - 0
+     - 348 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 50% of the period (5 ns in shift)
+     - 0
+     - 50%
+
+The top takes the larger share because its side of each path is the longer one. A station
+register drives the next station and both of its partitions, up to about 180 um apart. That
+is about 60 ps of clock to output, two or three buffers (about 150 ps at SS with derates)
+and up to 100 ps of skew between the station's clock and the partition's mean arrival,
+about 310 ps in all. A result bit crosses the spine to the merge register through one OR
+level, which takes about as long. The partition's side is one wire between the pin and the
+port register and the scan flop's setup (up to 80 ps at SS). On the first placed partition
+the worst broadcast input had 271 ps of slack and the worst output 133 ps.
+
+The minimum delays are 0. The partition meets hold at its port registers against an
+arrival at the mean clock edge, and the top repairs its station registers against the
+partition's earliest clock to output.
+
+Partition power grid
+====================
+
+The partition takes its supplies on its M6 straps (0.288 um every 5.4 um for each net),
+which are its supply pins. Its own drop is that of the M5 straps (0.12 um every 5.4 um) and
+of the M1 and M2 rails under every row. The SRAMs' M4 rails join the M5 straps that cross
+them.
+
+At the plan's 2.3 W/mm2 and 0.63 V the current density is 3.7 A/mm2. Each rail pair (M1 and
+M2 in parallel, about 28 ohm/um) feeds 0.54 um of height between M5 straps 5.4 um apart and
+drops I L^2 R / 8 = 0.2 mV. Each M5 strap (about 4 ohm/um) feeds 5.4 um of width between M6
+straps and drops 0.3 mV. The sum, about 0.5 mV (0.08%), is 0.1% at 1.25 times the load and
+0.14% over the SRAM cluster (3.1 W/mm2), against the partition's share of 0.4% at 1.25
+times. This hand estimate leaves out the vias; the sign-off IR check of the routed
+partition has not been run yet.

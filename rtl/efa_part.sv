@@ -14,9 +14,9 @@ module efa_part
   // verilator lint_off UNUSEDSIGNAL
   input  logic                    scan_en,
   input  logic                    test_mode,
-  input  logic [11:0]             scan_in,
+  input  logic [PART_SCAN_CHAINS-1:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [11:0]             scan_out
+  output logic [PART_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int SLOT_WIDTH = $clog2(N_I);

@@ -22,7 +22,7 @@ package efa_pkg;
   localparam int BC_DATA_BITS = 128;
   localparam int RES_BITS = 121;               // {sat, fz, fy, fx}
   localparam int ACC_BITS = 40;
-  localparam int PART_SCAN_CHAINS = 12;
+  localparam int PART_SCAN_CHAINS = 15;
   localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = N_PART * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
