@@ -65,6 +65,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.gen_part[0].u_part",
     "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=2",
+      "+test=short +seed=3",
+      "+test=overflow_one_j +seed=4",
+      "+test=directed",
+      "+test=table",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_tap",
+      "+test=conflicts",
+      "+test=bist +sram_fault=gen_part[5].u_part.gen_bank[3].u_bank.u_ram",
       "+test=workload"
     ]
   },
