@@ -103,6 +103,11 @@ outputs and changes its own AXI outputs only at a ``clk`` edge that ends a cycle
 ``axi_phase`` is high. ``axi_phase`` runs through every reset once the power-up reset has
 been applied (both resets asserted together for at least 16 core cycles).
 
+A core reset takes effect two ``clk`` edges after ``rst_n`` falls, through the reset
+synchronizer, and ``rst_n`` must stay low for at least 4 ``clk`` cycles. A transfer taken
+before the reset takes effect belongs to the batch that the reset aborts. An AXI reset
+alone behaves likewise on ``axi_clk``.
+
 Input and output delays are counted from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The external registers must therefore be clocked with
 the same insertion delay as the block's own registers (given in the hand-off constraints

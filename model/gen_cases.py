@@ -233,6 +233,45 @@ def mass(table):
     return batches
 
 
+def large(table):
+    # Terms of 2^34 and above that neither saturate nor clamp, in every slot and component.
+    # Each batch is kept when clearing bit 34 of every term magnitude would change some sum.
+    rng = random.Random(11)
+    banks = efa_model.load_banks(table)
+    uncovered = {(slot, axis) for slot in range(N_PARTICLE) for axis in range(3)}
+    batches = []
+    while uncovered:
+        assert len(batches) < 8, f"large terms: {sorted(uncovered)} not covered"
+        j_particle = (rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(32), rng.randrange(2 ** 31, 2 ** 32))
+        displacements = [tuple(rng.choice((-1, 1)) * fraction(rng.uniform(0.01, 0.04)) for _ in range(3))
+                         for _ in range(N_PARTICLE)]
+        i_particles = placed(j_particle, displacements)
+        j_particles = [j_particle, j_particle]
+        best = None
+        for scale in range(31, -33, -1):
+            softening = efa_model.norm(0, -40)
+            terms = [[efa_model.pair_terms(banks, softening, scale, particle, j) for j in j_particles]
+                     for particle in i_particles]
+            if any(saturated for slot in terms for pair in slot for _, saturated in pair):
+                continue
+            sums = [[sum(pair[axis][0] for pair in slot) for axis in range(3)] for slot in terms]
+            if any(total > efa_model.ACC_MAX or total < efa_model.ACC_MIN for slot in sums for total in slot):
+                continue
+            covered = set()
+            for number, slot in enumerate(terms):
+                for axis in range(3):
+                    cut = sum(term - (1 << 34 if term > 0 else -(1 << 34)) if abs(term) >> 34 & 1 else term
+                              for term in (pair[axis][0] for pair in slot))
+                    if cut != sums[number][axis]:
+                        covered.add((number, axis))
+            if best is None or len(covered & uncovered) > len(best[1] & uncovered):
+                best = (scale, covered)
+        if best is not None and best[1] & uncovered:
+            batches.append(Batch(0, best[0], i_particles, j_particles))
+            uncovered -= best[1]
+    return batches
+
+
 def workload():
     rng = random.Random(9)
     count = math.ceil(20000 / N_I)
@@ -241,8 +280,10 @@ def workload():
 
 def reset():
     rng = random.Random(10)
+    # the last batch has E = 0 and S = 0, the values that an AXI reset leaves in EPS2 and SCALE
     return [Batch(1 << 22, 1, random_i(rng, 5), random_j(rng, 3)),
-            Batch(1 << 22, -1, random_i(rng, 2), random_j(rng, 4))]
+            Batch(1 << 22, -1, random_i(rng, 2), random_j(rng, 4)),
+            Batch(0, 0, random_i(rng, 6), random_j(rng, 3))]
 
 
 def main():
@@ -261,6 +302,7 @@ def main():
     write_case("saturation", saturation(table), table)
     write_case("half", half(), table)
     write_case("mass", mass(table), table)
+    write_case("large", large(table), table)
     write_case("reset", reset(), table)
     write_case("workload", workload(), table)
     print(f"N_I = {N_I}, {time.time() - started:.1f} s")

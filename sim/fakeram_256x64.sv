@@ -10,21 +10,32 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   logic [63:0] stuck_at_one;
+  string fault_list;
   string fault_suffix;
+  int first;
   string path;
 
   // TEST FAULT
-  // With +sram_fault=SUFFIX, the instance whose path ends in SUFFIX reads bit 7 as 1.
+  // With +sram_fault=SUFFIX, the instance whose path ends in SUFFIX reads bit 7 as 1. SUFFIX may
+  // be a comma-separated list, and a suffix such as u_ram names every instance.
   // Declarations stay outside the initial block, so that %m names the instance.
   initial begin
     stuck_at_one = '0;
     path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", fault_suffix)) begin
-      if (fault_suffix.len() > 0 && fault_suffix.len() <= path.len()) begin
-        if (path.substr(path.len() - fault_suffix.len(), path.len() - 1) == fault_suffix) begin
-          stuck_at_one = 64'h80;
-          $display("fakeram_256x64: bit 7 stuck at 1 in %s", path);
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      first = 0;
+      for (int n = 0; n <= fault_list.len(); n++) begin
+        if (n == fault_list.len() || fault_list[n] == ",") begin
+          fault_suffix = (n > first) ? fault_list.substr(first, n - 1) : "";
+          first = n + 1;
+          if (fault_suffix.len() > 0 && fault_suffix.len() <= path.len() &&
+              path.substr(path.len() - fault_suffix.len(), path.len() - 1) == fault_suffix) begin
+            stuck_at_one = 64'h80;
+          end
         end
+      end
+      if (stuck_at_one != '0) begin
+        $display("fakeram_256x64: bit 7 stuck at 1 in %s", path);
       end
     end
   end

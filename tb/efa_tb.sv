@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of the force array, one run for each +test value.
 module efa_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import efa_pkg::*;
   import efa_tb_pkg::*;
 
@@ -187,6 +190,7 @@ module efa_tb;
 
   logic [47:0] table_words [GRID_POINTS**3];
   string test_name;
+  string bench_scope;                  // the bench's own path, as an SRAM model sees it in %m
   int seed = 1;
 
   function automatic logic [9:0] status_model();
@@ -498,14 +502,14 @@ module efa_tb;
     end
   endtask
 
-  function automatic logic [11:0] tap_status_model(int failed_partition);
+  function automatic logic [11:0] tap_status_model(logic [63:0] fail_bits);
     logic [11:0] status;
     status = '0;
     status[1] = model_bist_done;
     status[2] = model_bist_fail;
     status[3] = model_bist_refused;
-    if (failed_partition >= 0) begin
-      status[4 + failed_partition] = 1'b1;
+    for (int p = 0; p < N_PART; p++) begin
+      status[4 + p] = |fail_bits[8*p +: 8];
     end
     return status;
   endfunction
@@ -529,11 +533,68 @@ module efa_tb;
     check_status_idle("after STATUS_CLEAR");
   endtask
 
+  // Back-to-back writes with AW before W, W before AW, both together, bready held low and the
+  // next write offered before each response; the registers must hold the last value written.
+  task automatic check_write_orders();
+    logic [31:0] eps2;
+    logic [31:0] scale;
+    logic [31:0] xy;
+    logic [3:0] strobe;
+    logic [31:0] data;
+    int deadline;
+    u_axi.write_skew_percent = 70;
+    u_axi.bready_low_max = 6;
+    u_axi.early_offer = 1;
+    eps2 = model_eps2;
+    scale = {26'h0, model_scale};
+    xy = model_xy;
+    for (int n = 0; n < 36; n++) begin
+      data = $urandom();
+      strobe = (n % 4 == 3) ? 4'(1 + $urandom_range(0, 14)) : 4'hF;
+      case (n % 3)
+        0: begin
+          void'(u_axi.post_write(ADDR_EPS2, data, OKAY, strobe));
+          for (int b = 0; b < 4; b++) begin
+            if (strobe[b]) eps2[8*b +: 8] = data[8*b +: 8];
+          end
+        end
+        1: begin
+          void'(u_axi.post_write(ADDR_SCALE, data, OKAY, strobe));
+          if (strobe[0]) scale[5:0] = data[5:0];
+        end
+        default: begin
+          void'(u_axi.post_write(ADDR_TABLE_XY, data, OKAY, strobe));
+          for (int b = 0; b < 4; b++) begin
+            if (strobe[b]) xy[8*b +: 8] = data[8*b +: 8];
+          end
+        end
+      endcase
+    end
+    deadline = int'(cycle) + 4000;
+    while (u_axi.writes_done != u_axi.write_tickets && int'(cycle) < deadline) begin
+      @(negedge clk);
+    end
+    if (u_axi.writes_done != u_axi.write_tickets) begin
+      fail($sformatf("%0d of %0d writes with skewed channels not answered", u_axi.write_tickets - u_axi.writes_done,
+                     u_axi.write_tickets));
+      return;
+    end
+    u_axi.write_skew_percent = 0;
+    u_axi.bready_low_max = 0;
+    u_axi.check_read(ADDR_EPS2, eps2);
+    u_axi.check_read(ADDR_SCALE, scale, 32'h3F);
+    u_axi.check_read(ADDR_TABLE_XY, xy);
+    model_eps2 = eps2;
+    model_scale = scale[5:0];
+    model_xy = xy;
+  endtask
+
   task automatic test_random();
     efa_batch batches[$];
     power_up();
     read_table();
     read_case("random", batches);
+    check_write_orders();
     u_stream.gap_percent = 30;
     u_stream.stall_percent = 40;
     u_axi.response_stall_percent = 30;
@@ -578,13 +639,15 @@ module efa_tb;
     efa_batch saturation[$];
     efa_batch half[$];
     efa_batch mass[$];
+    efa_batch large_terms[$];
     efa_batch all[$];
     power_up();
     read_table();
     read_case("saturation", saturation);
     read_case("half", half);
     read_case("mass", mass);
-    all = {saturation, half, mass};
+    read_case("large", large_terms);
+    all = {saturation, half, mass, large_terms};
     load_needed(all);
     run_batches(saturation, 0);
     check_status_idle("after the saturation batches");
@@ -593,6 +656,8 @@ module efa_tb;
     check_status_idle("after the half-box batches");
     run_batches(mass, 1);
     check_status_idle("after the mass batches");
+    run_batches(large_terms, 1);
+    check_status_idle("after the batches with large terms");
     check_counters("after the batches");
   endtask
 
@@ -722,6 +787,7 @@ module efa_tb;
   task automatic test_reset_core();
     efa_batch batches[$];
     efa_batch batch;
+    int idle_latency;
     int count;
     int stop_point;
     int ticket;
@@ -871,6 +937,164 @@ module efa_tb;
     wait_until_drained("batch after the core reset", 20000);
     check_status_idle("after the batch");
     check_counters("after the batch");
+    test_reset_core_short(batches, stop_point, idle_latency);
+    test_reset_bist(stop_point, idle_latency);
+  endtask
+
+  // Core reset of low_cycles at a falling edge; the release falls in a cycle with axi_phase high,
+  // so that a held AXI request is offered at the first axi_clk edge after rst_n rises.
+  task automatic pulse_core_reset(input int low_cycles, output int released);
+    @(negedge clk);
+    rst_n = 1'b0;
+    u_stream.suspend_stability = 1;
+    wait_cycles(low_cycles);
+    while (axi_phase !== 1'b1) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    released = int'(cycle);
+    u_axi.hold = 0;
+    u_stream.hold = 0;
+  endtask
+
+  // TABLE_Z write of point index offered at the first axi_clk edge after the reset ends and repeated
+  // until it is answered OKAY. A refused write has no effect, no write taken 6 cycles or more after
+  // rst_n rose is refused, and the accepted one is answered as fast as a write to an idle array.
+  task automatic table_z_after_reset(input int index, input int low_cycles, input int idle_latency,
+                                     input string where);
+    int ticket;
+    int released;
+    int refused;
+    int taken;
+    refused = 0;
+    u_axi.hold = 1;
+    ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, OKAY, 4'hF, 0);
+    pulse_core_reset(low_cycles, released);
+    forever begin
+      wait (u_axi.writes_done > ticket);
+      taken = u_axi.write_accept_cycle[ticket] - released;
+      if (u_axi.write_response[ticket] === SLVERR) begin
+        refused++;
+        if (taken >= 6) begin
+          fail($sformatf("%s: TABLE_Z write taken %0d cycles after rst_n rose refused", where, taken));
+          break;
+        end
+        ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, OKAY, 4'hF, 0);
+      end else begin
+        if (u_axi.write_response[ticket] !== OKAY) begin
+          fail($sformatf("%s: TABLE_Z write response %0d", where, u_axi.write_response[ticket]));
+        end else if (u_axi.write_done_cycle[ticket] - u_axi.write_accept_cycle[ticket] != idle_latency) begin
+          fail($sformatf("%s: TABLE_Z write answered %0d cycles after it was taken, %0d with the array idle", where,
+                         u_axi.write_done_cycle[ticket] - u_axi.write_accept_cycle[ticket], idle_latency));
+        end
+        break;
+      end
+    end
+    status_ignore[ST_TABLE_REFUSED] = 1'b1;
+    model_point = (index + 1) % (GRID_POINTS**3);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
+    $display("%s: %0d TABLE_Z writes refused, then taken %0d cycles after rst_n rose", where, refused, taken);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+  endtask
+
+  // Batch cut by a short core reset in its j-packet; j-particles taken stay in flight in the partitions.
+  task automatic cut_batch(input efa_batch batch);
+    int start;
+    set_config(batch.eps2, batch.scale);
+    start = u_stream.j_taken;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j - 1);
+    wait_j_taken(start + batch.n_j - 1, 2000);
+    wait_cycles(2);
+    u_stream.hold = 1;
+    u_stream.flush_request++;
+  endtask
+
+  task automatic test_reset_core_short(input efa_batch batches[$], input int point, output int idle_latency);
+    efa_batch batch;
+    efa_batch next;
+    int ticket;
+    int released;
+    batch = batches[0];
+    next = batch;
+
+    // latency of a table write with the array idle
+    u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
+    model_xy = {table_words[point][31:16], table_words[point][15:0]};
+    u_axi.write(ADDR_TABLE_XY, model_xy, OKAY);
+    ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[point][47:32]}, OKAY);
+    u_axi.wait_writes();
+    idle_latency = u_axi.write_done_cycle[ticket] - u_axi.write_accept_cycle[ticket];
+    $display("TABLE_Z write with the array idle answered %0d cycles after it was taken", idle_latency);
+    u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
+
+    // table writes after short resets, idle and in a j-packet
+    for (int low = 1; low <= 4; low++) begin
+      table_z_after_reset(point, low, idle_latency, $sformatf("idle, %0d-cycle core reset", low));
+      u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
+      cut_batch(batch);
+      table_z_after_reset(point, low, idle_latency, $sformatf("j-packet, %0d-cycle core reset", low));
+      u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
+    end
+    model_point = point;
+    check_status_idle("after the short core resets");
+    check_counters("after the short core resets");
+
+    // next batch offered as a short reset in a j-packet ends, checked bit for bit
+    // A core reset of one or two cycles acts only after rst_n has risen and drops an i-beat
+    // taken meanwhile, so these resets last three cycles or more.
+    for (int low = 3; low <= 5; low++) begin
+      cut_batch(batch);
+      @(negedge clk);
+      push_results(next, 1);
+      push_i(next);
+      push_j(next, 0, next.n_j);
+      pulse_core_reset(low, released);
+      model_batches = 0;
+      model_j = 0;
+      count_batch(next, 1);
+      wait_until_drained($sformatf("batch after a %0d-cycle core reset in a j-packet", low), 20000);
+      u_stream.suspend_stability = 0;
+      check_status_idle("after the batch");
+      check_counters("after the batch");
+    end
+  endtask
+
+  // BIST cut by one-cycle core resets at each delay after its start, so that one reset meets
+  // the clear of the fail bits in the partitions; a table write follows each reset, then a full run.
+  task automatic test_reset_bist(input int point, input int idle_latency);
+    int started;
+    int duration;
+    logic [11:0] status;
+    status_ignore[ST_TABLE_VALID] = 1'b1;
+    for (int low = 1; low <= 3; low++) begin
+      for (int delay = 0; delay < 14; delay++) begin
+        u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+        wait_cycles(delay);
+        table_z_after_reset(point, low, idle_latency, $sformatf("BIST, %0d-cycle core reset %0d cycles after its start",
+                                                                 low, delay));
+        u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
+        model_point = point;
+      end
+    end
+    clear_sticky(32'h3D0);
+    u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    started = int'(cycle);
+    wait_bist(started, duration);
+    model_bist_done = 1;
+    model_bist_fail = 0;
+    model_table_valid = 0;
+    status_ignore[ST_TABLE_VALID] = 1'b0;
+    check_status_idle("after BIST that followed short core resets");
+    u_axi.check_read(ADDR_BIST_FAIL_LO, 32'h0);
+    u_axi.check_read(ADDR_BIST_FAIL_HI, 32'h0);
+    u_jtag.mbist_status(status);
+    if (status !== tap_status_model(64'h0)) begin
+      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(64'h0)));
+    end
   endtask
 
   task automatic test_reset_axi();
@@ -908,12 +1132,12 @@ module efa_tb;
 
     // next batch's first beat offered while the AXI domain is in reset
     if (second.eps2 != 0 || second.scale != 0) begin
-      note("the batch after the AXI reset has a configuration other than zero: only k and framing are compared");
+      fail("bench: the last batch of the reset case must have E = 0 and S = 0, the values after an AXI reset");
     end
-    push_results(second, second.eps2 == 0 && second.scale == 0);
+    push_results(second, 1);
     push_i(second);
     push_j(second, 0, second.n_j);
-    count_batch(second, second.eps2 == 0 && second.scale == 0);
+    count_batch(second, 1);
     while (u_stream.results_taken < results_before + first.results.size()) begin
       @(negedge clk);
     end
@@ -966,22 +1190,30 @@ module efa_tb;
     run_batches('{first}, 0);
     check_status_idle("after the batches");
     check_counters("after the batches");
+
+    // the TAP reset of the reset_tap run, so that this run covers both resets
+    tap_reset_in_batch(batches);
   endtask
 
   task automatic test_reset_tap();
     efa_batch batches[$];
-    efa_batch batch;
-    logic [31:0] code;
-    logic [11:0] status;
     power_up();
     read_table();
     read_case("reset", batches);
-    batch = pick_batch(batches, 2);
     fork
       check_tap_basics();
       load_needed(batches);
     join
     clear_sticky(32'h3D0);
+    tap_reset_in_batch(batches);
+  endtask
+
+  // TAP reset in Shift-DR while a j-packet is held open, then every batch of the case.
+  task automatic tap_reset_in_batch(input efa_batch batches[$]);
+    efa_batch batch;
+    logic [31:0] code;
+    logic [11:0] status;
+    batch = pick_batch(batches, 2);
 
     // TAP reset while shifting, in the j-packet
     set_config(batch.eps2, batch.scale);
@@ -1121,8 +1353,8 @@ module efa_tb;
     u_axi.check_read(ADDR_BIST_FAIL_HI, 32'h0);
     u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
     u_jtag.mbist_status(status);
-    if (status !== tap_status_model(-1)) begin
-      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(-1)));
+    if (status !== tap_status_model(64'h0)) begin
+      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(64'h0)));
     end
     clear_sticky(32'h3D0);
 
@@ -1154,46 +1386,46 @@ module efa_tb;
     check_counters("after the batches");
   endtask
 
-  function automatic int index_after(string text, string key);
-    int value;
-    int position;
-    value = -1;
-    for (int n = 0; n + key.len() <= text.len(); n++) begin
-      if (text.substr(n, n + key.len() - 1) == key) begin
-        position = n + key.len();
-        value = 0;
-        while (position < text.len() && text[position] >= 8'd48 && text[position] <= 8'd57) begin
-          value = value * 10 + (int'(text[position]) - 48);
-          position++;
+  // Fail bits of the SRAMs whose paths end in one of the comma-separated suffixes, as the SRAM model matches them.
+  function automatic logic [63:0] faulty_banks(string faults);
+    logic [63:0] bits;
+    string suffix;
+    string path;
+    int first;
+    bits = '0;
+    first = 0;
+    for (int n = 0; n <= faults.len(); n++) begin
+      if (n == faults.len() || faults[n] == ",") begin
+        suffix = (n > first) ? faults.substr(first, n - 1) : "";
+        first = n + 1;
+        for (int p = 0; p < N_PART; p++) begin
+          for (int b = 0; b < 8; b++) begin
+            path = $sformatf("%s.dut.gen_part[%0d].u_part.gen_bank[%0d].u_bank.u_ram", bench_scope, p, b);
+            if (suffix.len() > 0 && suffix.len() <= path.len() &&
+                path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
+              bits[8*p + b] = 1'b1;
+            end
+          end
         end
-        break;
       end
     end
-    return value;
+    return bits;
   endfunction
 
   task automatic test_bist();
-    string fault;
-    int partition;
-    int bank;
+    string faults;
     logic [63:0] fail_bits;
     logic [11:0] status;
     int started;
     int duration;
     bit done;
-    partition = -1;
-    bank = -1;
     fail_bits = '0;
-    if ($value$plusargs("sram_fault=%s", fault)) begin
-      partition = index_after(fault, "gen_part[");
-      bank = index_after(fault, "gen_bank[");
-      if (partition < 0 || partition >= N_PART || bank < 0 || bank > 7) begin
-        fail({"bench: +sram_fault names no partition and bank: ", fault});
-        partition = -1;
-      end else begin
-        fail_bits[8 * partition + bank] = 1'b1;
-        $display("stuck bit expected in partition %0d bank %0d", partition, bank);
+    if ($value$plusargs("sram_fault=%s", faults)) begin
+      fail_bits = faulty_banks(faults);
+      if (fail_bits == '0) begin
+        fail({"bench: +sram_fault names no SRAM: ", faults});
       end
+      $display("stuck bit expected in banks %h (bit 8p + b for partition p, bank b)", fail_bits);
     end
     power_up();
     read_table();
@@ -1221,10 +1453,10 @@ module efa_tb;
       end
     end
     model_bist_done = 1;
-    model_bist_fail = partition >= 0;
+    model_bist_fail = fail_bits != '0;
     model_table_valid = 0;
-    if (status !== tap_status_model(partition)) begin
-      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(partition)));
+    if (status !== tap_status_model(fail_bits)) begin
+      fail($sformatf("MBIST_STATUS %b after BIST, expected %b", status, tap_status_model(fail_bits)));
     end
     check_status_idle("after BIST by the TAP");
     u_axi.check_read(ADDR_BIST_FAIL_LO, fail_bits[31:0]);
@@ -1237,6 +1469,11 @@ module efa_tb;
     started = int'(cycle);
     wait_bist(started, duration);
     $display("BIST by AXI: %0d cycles from the start's response to STATUS idle", duration);
+    // 10 operations a word on 256 words for each of two backgrounds, plus the collection and
+    // the STATUS polling
+    if (duration < 5120 || duration > 5400) begin
+      fail($sformatf("BIST took %0d cycles, expected about 5,200", duration));
+    end
     model_bist_done = 1;
     check_status_idle("after BIST by AXI");
     u_axi.check_read(ADDR_BIST_FAIL_LO, fail_bits[31:0]);
@@ -1245,6 +1482,7 @@ module efa_tb;
 
   // SEQUENCE
   initial begin
+    bench_scope = $sformatf("%m");
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "smoke";

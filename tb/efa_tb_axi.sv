@@ -23,6 +23,9 @@ module efa_tb_axi
   input  logic [1:0]  rresp
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   typedef struct packed {
     logic [11:0] addr;
     logic [31:0] data;
@@ -43,6 +46,9 @@ module efa_tb_axi
   bit hold = 0;                        // present no new request
   bit require_idle = 0;                // ready and valid outputs of the block must be low
   bit suspend_stability = 0;           // B and R may drop while an AXI reset acts
+  int write_skew_percent = 0;          // chance that AW and W of a write are offered apart
+  int bready_low_max = 0;              // bready held low for up to this many edges of each response
+  bit early_offer = 0;                 // offer the next write while the response is pending
   int unsigned random_state = 32'h1F12_3BB5;
 
   // REQUESTS AND RESPONSES
@@ -60,11 +66,18 @@ module efa_tb_axi
   int write_done_cycle[int];
 
   write_t write_active;
+  write_t write_next;
   read_t read_active;
   bit write_busy = 0;
+  bit next_busy = 0;                   // next write offered, its channels not yet the active ones
   bit read_busy = 0;
   bit aw_taken = 0;
   bit w_taken = 0;
+  bit aw_shown = 0;
+  bit w_shown = 0;
+  int aw_wait = 0;
+  int w_wait = 0;
+  int bready_wait = 0;
   int edges = 0;
 
   function automatic bit roll(int percent);
@@ -177,12 +190,30 @@ module efa_tb_axi
       previous_r <= {rresp, rdata};
 
       // write channel
+      // A write offered early must not be taken before the response of the one ahead of it.
       if (awvalid && awready) begin
         awvalid <= 1'b0;
-        write_accept_cycle[write_active.ticket] = int'(cycle);
+        if (next_busy) begin
+          fail($sformatf("AW of the write to 0x%03h taken while the previous write's response is pending",
+                         write_next.addr));
+        end else begin
+          aw_taken = 1;
+          if (w_taken) begin
+            write_accept_cycle[write_active.ticket] = int'(cycle);
+          end
+        end
       end
       if (wvalid && wready) begin
         wvalid <= 1'b0;
+        if (next_busy) begin
+          fail($sformatf("W of the write to 0x%03h taken while the previous write's response is pending",
+                         write_next.addr));
+        end else begin
+          w_taken = 1;
+          if (aw_taken) begin
+            write_accept_cycle[write_active.ticket] = int'(cycle);
+          end
+        end
       end
       if (bvalid && bready) begin
         if (!write_busy || !aw_taken || !w_taken) begin
@@ -197,23 +228,60 @@ module efa_tb_axi
           write_busy = 0;
           writes_done++;
         end
-      end
-      if (awvalid && awready) begin
-        aw_taken = 1;
-      end
-      if (wvalid && wready) begin
-        w_taken = 1;
+        if (next_busy) begin
+          write_active = write_next;
+          write_busy = 1;
+          next_busy = 0;
+          aw_taken = 0;
+          w_taken = 0;
+        end
       end
       if (!write_busy && write_queue.size() > 0 && !hold) begin
         write_active = write_queue.pop_front();
         write_busy = 1;
         aw_taken = 0;
         w_taken = 0;
-        awvalid <= 1'b1;
+        aw_shown = 0;
+        w_shown = 0;
+        aw_wait = 0;
+        w_wait = 0;
+        if (roll(write_skew_percent)) begin
+          if (roll(50)) begin
+            aw_wait = 1 + int'(random_state % 3);
+          end else begin
+            w_wait = 1 + int'(random_state % 3);
+          end
+        end
         awaddr <= write_active.addr;
-        wvalid <= 1'b1;
         wdata <= write_active.data;
         wstrb <= write_active.strb;
+      end
+      if (write_busy && !aw_shown) begin
+        if (aw_wait == 0) begin
+          awvalid <= 1'b1;
+          aw_shown = 1;
+        end else begin
+          aw_wait--;
+        end
+      end
+      if (write_busy && !w_shown) begin
+        if (w_wait == 0) begin
+          wvalid <= 1'b1;
+          w_shown = 1;
+        end else begin
+          w_wait--;
+        end
+      end
+      if (early_offer && write_busy && aw_taken && w_taken && !next_busy && write_queue.size() > 0 && !hold) begin
+        write_next = write_queue.pop_front();
+        next_busy = 1;
+        aw_shown = 1;
+        w_shown = 1;
+        awvalid <= 1'b1;
+        awaddr <= write_next.addr;
+        wvalid <= 1'b1;
+        wdata <= write_next.data;
+        wstrb <= write_next.strb;
       end
 
       // read channel
@@ -238,7 +306,21 @@ module efa_tb_axi
         araddr <= read_active.addr;
       end
 
-      bready <= !roll(response_stall_percent);
+      // bready low before each response and for a random number of edges after it rises
+      if (bready_low_max > 0) begin
+        if (!bvalid || bready) begin
+          bready <= 1'b0;
+          bready_wait = int'(random_state % (bready_low_max + 1));
+          void'(roll(0));
+        end else if (bready_wait > 0) begin
+          bready <= 1'b0;
+          bready_wait--;
+        end else begin
+          bready <= 1'b1;
+        end
+      end else begin
+        bready <= !roll(response_stall_percent);
+      end
       rready <= !roll(response_stall_percent);
     end
   end

@@ -9,6 +9,9 @@ module efa_tb_jtag
   input  logic tdo_en
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam real HALF_PERIOD_NS = 20.0;
 
   initial begin

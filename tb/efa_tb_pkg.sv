@@ -1,6 +1,9 @@
 // Shared types, vector reading and error count of the top-level testbench.
 package efa_tb_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import efa_pkg::*;
 
   // REGISTER MAP

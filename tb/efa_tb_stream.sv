@@ -14,6 +14,9 @@ module efa_tb_stream
   input  logic         m_last
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // CONTROL FROM THE TEST
   bit enabled = 0;                     // no check and no transfer before the power-up reset has acted
   int gap_percent = 0;                 // chance of an s_valid gap before a beat
