@@ -20,14 +20,14 @@ directed +test=directed
 table +test=table
 reset_core +test=reset_core
 reset_axi +test=reset_axi
-reset_tap +test=reset_tap
+bist_all +test=bist +sram_fault=u_ram
 conflicts +test=conflicts
-bist +test=bist +sram_fault=gen_part[5].u_part.gen_bank[3].u_bank.u_ram
+bist +test=bist +sram_fault=gen_part[5].u_part.gen_bank[2].u_bank.u_ram
 workload +test=workload
 endef
 export BENCH_RUNS
 
-BENCH_POPPY_RUNS ?= smoke random short overflow_one_j directed table reset_core reset_axi reset_tap conflicts bist workload
+BENCH_POPPY_RUNS ?= smoke random short overflow_one_j directed table reset_core reset_axi bist_all conflicts bist workload
 
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS) \
 	--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -f $(BENCH_FILELIST)
