@@ -89,9 +89,9 @@
       "+test=table",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_tap",
+      "+test=bist +sram_fault=u_ram",
       "+test=conflicts",
-      "+test=bist +sram_fault=gen_part[5].u_part.gen_bank[3].u_bank.u_ram",
+      "+test=bist +sram_fault=gen_part[5].u_part.gen_bank[2].u_bank.u_ram",
       "+test=workload"
     ]
   },

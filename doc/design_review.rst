@@ -6,8 +6,8 @@ The plan was reviewed before any RTL by readers who had only the requirements an
 plan, and later a second time from the same two documents. Each finding below was shown
 with a concrete failing case. The fix is in the specification (``doc/plan.rst``) or the
 interface notes. The last column names the bench run (``+test=NAME`` of
-``designs/efa_top.json``), flow run or script that covers the case, and its state at the
-commit named in ``runs/``.
+``designs/efa_top.json``), flow run or script that covers the case. Every bench run named
+here passes on the RTL; items marked "not built yet" have no test so far.
 
 First review
 ============
@@ -160,7 +160,8 @@ Second review
      - high
      - The toggle runs freely and is cleared by one pulse when both resets become
        asserted; power-up reset at least 16 core cycles.
-     - every run's power-up; four-state reset run
+     - every run's power-up, in four states (``make bench-poppy``); a throwaway harness of 26
+       joint resets in every release order also passed, but is not part of the bench yet
    * - 23
      - An asynchronously asserted core reset changes loader flops inside the setup window
        of the running AXI state machine.
@@ -181,3 +182,41 @@ Second review
      - Budgets count from the mean clock arrival at the block's registers; the interface
        notes say so, and the hand-off constraints will give the latency per corner.
      - sign-off sdc and timing checks; hand-off SDC (not built yet)
+
+Found during the work
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - At N_I = 2 the result credit counter took a credit away for each result taken
+       outside a drain, and the drain stalled. At N_I = 4 it wrapped back to full.
+     - high
+     - Counter corrected (``runs/bench_n_i_2.rst``).
+     - overflow_one_j
+   * - 27
+     - A core reset of one or two cycles acts after ``rst_n`` has risen, so an i-beat taken
+       just after it is dropped.
+     - medium
+     - The interface notes give the minimum width (4 cycles) and when a reset takes effect.
+     - reset_core (resets of 4 cycles and more)
+   * - 28
+     - From a random power-up state the TAP start crossing made an event, so
+       ``bist_refused`` read 1 before any BIST.
+     - medium
+     - The core side of the crossing follows the TAP value during a core reset.
+     - four-state and random-start runs of smoke
+   * - 29
+     - A TAP BIST start that reaches the core in the same cycle as a batch's first i-beat
+       may start BIST with the batch open, since the TAP start does not hold ``s_ready``.
+       Found by reading the RTL; not yet shown by a test.
+     - medium
+     - Open (``signoff/pending``).
+     - not built yet

@@ -212,7 +212,10 @@ def half():
         (fraction(0.25), fraction(-0.05), fraction(0.45)),
     ]
     i_particles = placed(j_particle, displacements)
-    return [Batch(0, 16, i_particles, [j_particle]), Batch(1 << 20, 16, i_particles, [j_particle])]
+    # d = 0 with eps^2 = 0 in partition 0's slots, where s = 0 and rsqrt3 gives no term
+    coincident = placed(j_particle, [(0, 0, 0)] * N_I + [(fraction(0.1), 0, 0)])
+    return [Batch(0, 16, i_particles, [j_particle]), Batch(1 << 20, 16, i_particles, [j_particle]),
+            Batch(0, 16, coincident, [j_particle, (j_particle[0] ^ 0x0100_0000,) + j_particle[1:]])]
 
 
 def mass(table):

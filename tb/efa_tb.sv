@@ -633,6 +633,41 @@ module efa_tb;
     run_batches(one_j, 1);
     check_status_idle("after the one-j batches");
     check_counters("after the batches");
+    reset_in_drains(one_j[0], one_j[1]);
+  endtask
+
+  // Core reset at each delay after a full batch's j-packet, with m_ready low, so that one reset
+  // meets the drains to every partition in flight; no result of the dropped batch may come out,
+  // and the next batch is checked bit for bit.
+  task automatic reset_in_drains(input efa_batch dropped, input efa_batch next);
+    int j_before;
+    for (int delay = 0; delay < 40; delay++) begin
+      set_config(dropped.eps2, dropped.scale);
+      u_stream.stall_percent = 100;
+      j_before = u_stream.j_taken;
+      push_results(dropped, 1);
+      push_i(dropped);
+      push_j(dropped, 0, dropped.n_j);
+      wait_j_taken(j_before + dropped.n_j, 2000);
+      wait_cycles(delay);
+      @(negedge clk);
+      rst_n = 1'b0;
+      u_stream.suspend_stability = 1;
+      wait_cycles(4);
+      while (axi_phase !== 1'b1) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+      u_stream.flush_request++;
+      u_stream.stall_percent = 0;
+      wait_cycles(40);
+      u_stream.suspend_stability = 0;
+      model_batches = 0;
+      model_j = 0;
+      run_batches('{next}, 0);
+    end
+    check_status_idle("after the core resets in the drains");
+    check_counters("after the core resets in the drains");
   endtask
 
   task automatic test_directed();
@@ -720,6 +755,15 @@ module efa_tb;
     u_axi.check_read(ADDR_TABLE_POINT, 32'h0, 32'h000F_0F0F);
     u_axi.check_read(ADDR_TABLE_XY, model_xy);
     check_status_idle("after the full table");
+
+    // TABLE_Z with W taken before AW: the held TABLE_XY is written with it and kept
+    model_xy = {table_words[0][31:16], table_words[0][15:0]};
+    u_axi.write(ADDR_TABLE_XY, model_xy, OKAY);
+    void'(u_axi.post_write(ADDR_TABLE_Z, {~table_words[0][31:16], table_words[0][47:32]}, OKAY, 4'hF, 1, 3));
+    u_axi.wait_writes();
+    model_point = 1;
+    u_axi.check_read(ADDR_TABLE_XY, model_xy);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(1), 32'h000F_0F0F);
 
     // table write and first i-beat offered in the same cycle
     u_axi.write(ADDR_TABLE_POINT, point_register(600), OKAY);
@@ -942,8 +986,12 @@ module efa_tb;
   endtask
 
   // Core reset of low_cycles at a falling edge; the release falls in a cycle with axi_phase high,
-  // so that a held AXI request is offered at the first axi_clk edge after rst_n rises.
+  // so that a held AXI request is offered at the first axi_clk edge after rst_n rises. The
+  // interface notes require rst_n low for at least 4 cycles.
   task automatic pulse_core_reset(input int low_cycles, output int released);
+    if (low_cycles < 4) begin
+      fail($sformatf("bench: core reset of %0d cycles, shorter than the 4 required", low_cycles));
+    end
     @(negedge clk);
     rst_n = 1'b0;
     u_stream.suspend_stability = 1;
@@ -999,7 +1047,7 @@ module efa_tb;
     model_j = 0;
   endtask
 
-  // Batch cut by a short core reset in its j-packet; j-particles taken stay in flight in the partitions.
+  // Batch cut by a core reset in its j-packet; j-particles taken stay in flight in the partitions.
   task automatic cut_batch(input efa_batch batch);
     int start;
     set_config(batch.eps2, batch.scale);
@@ -1031,8 +1079,8 @@ module efa_tb;
     $display("TABLE_Z write with the array idle answered %0d cycles after it was taken", idle_latency);
     u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
 
-    // table writes after short resets, idle and in a j-packet
-    for (int low = 1; low <= 4; low++) begin
+    // table writes after the shortest core resets allowed, idle and in a j-packet
+    for (int low = 4; low <= 5; low++) begin
       table_z_after_reset(point, low, idle_latency, $sformatf("idle, %0d-cycle core reset", low));
       u_axi.write(ADDR_TABLE_POINT, point_register(point), OKAY);
       cut_batch(batch);
@@ -1044,9 +1092,7 @@ module efa_tb;
     check_counters("after the short core resets");
 
     // next batch offered as a short reset in a j-packet ends, checked bit for bit
-    // A core reset of one or two cycles acts only after rst_n has risen and drops an i-beat
-    // taken meanwhile, so these resets last three cycles or more.
-    for (int low = 3; low <= 5; low++) begin
+    for (int low = 4; low <= 6; low++) begin
       cut_batch(batch);
       @(negedge clk);
       push_results(next, 1);
@@ -1063,14 +1109,15 @@ module efa_tb;
     end
   endtask
 
-  // BIST cut by one-cycle core resets at each delay after its start, so that one reset meets
-  // the clear of the fail bits in the partitions; a table write follows each reset, then a full run.
+  // BIST cut by core resets of the shortest length allowed at each delay after its start, so that
+  // one reset meets the clear of the fail bits in the partitions; a table write follows each reset,
+  // then a full run.
   task automatic test_reset_bist(input int point, input int idle_latency);
     int started;
     int duration;
     logic [11:0] status;
     status_ignore[ST_TABLE_VALID] = 1'b1;
-    for (int low = 1; low <= 3; low++) begin
+    for (int low = 4; low <= 5; low++) begin
       for (int delay = 0; delay < 14; delay++) begin
         u_axi.write(ADDR_BIST_CTRL, 32'h1, OKAY);
         wait_cycles(delay);
@@ -1191,20 +1238,7 @@ module efa_tb;
     check_status_idle("after the batches");
     check_counters("after the batches");
 
-    // the TAP reset of the reset_tap run, so that this run covers both resets
-    tap_reset_in_batch(batches);
-  endtask
-
-  task automatic test_reset_tap();
-    efa_batch batches[$];
-    power_up();
-    read_table();
-    read_case("reset", batches);
-    fork
-      check_tap_basics();
-      load_needed(batches);
-    join
-    clear_sticky(32'h3D0);
+    // TAP reset in a batch
     tap_reset_in_batch(batches);
   endtask
 
@@ -1312,8 +1346,10 @@ module efa_tb;
     wait_j_taken(u_stream.j_taken + 1, 2000);
     u_axi.check_read(ADDR_STATUS, 32'h2, 32'h2);
     u_axi.write(ADDR_TABLE_XY, 32'h7FFF_7FFF, OKAY);
-    u_axi.write(ADDR_TABLE_Z, 32'h0000_7FFF, SLVERR);
+    void'(u_axi.post_write(ADDR_TABLE_Z, 32'hA5C3_7FFF, SLVERR, 4'hF, 1, 3));
+    u_axi.wait_writes();
     model_table_refused = 1;
+    u_axi.check_read(ADDR_TABLE_XY, 32'h7FFF_7FFF);
     u_axi.write(ADDR_TABLE_POINT, 32'h0, SLVERR);
     u_axi.check_read(ADDR_TABLE_POINT, point_register(used_point), 32'h000F_0F0F);
     u_axi.write(ADDR_BIST_CTRL, 32'h1, SLVERR);
@@ -1384,6 +1420,43 @@ module efa_tb;
     end
     check_status_idle("after the second BIST");
     check_counters("after the batches");
+    bist_and_first_beat(after, first_run);
+  endtask
+
+  // BIST_CTRL write and a batch's first i-beat offered for the same edge: the write wins, BIST
+  // runs, and the beat is taken only after it.
+  task automatic bist_and_first_beat(input efa_batch batch, input int bist_cycles);
+    int ticket;
+    int started;
+    int duration;
+    clear_sticky(32'h3D0);
+    set_config(batch.eps2, batch.scale);
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== 1'b1);
+    ticket = u_axi.post_write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    @(negedge clk);
+    push_results(batch, 0);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    count_batch(batch, 0);
+    @(negedge clk);
+    if (!s_valid || !axi_awvalid || axi_phase !== 1'b1) begin
+      fail("bench: BIST_CTRL write and i-beat not offered for the same edge");
+    end
+    u_axi.wait_writes();
+    started = u_axi.write_done_cycle[ticket];
+    wait_bist(started, duration);
+    model_bist_done = 1;
+    wait_until_drained("batch offered with a BIST start", 20000);
+    if (u_stream.first_i_cycle < u_axi.write_accept_cycle[ticket] + bist_cycles - 16) begin
+      fail($sformatf("first i-beat taken at cycle %0d, before BIST started at %0d had run", u_stream.first_i_cycle,
+                     u_axi.write_accept_cycle[ticket]));
+    end
+    $display("BIST_CTRL write taken at cycle %0d; first i-beat offered for the same edge, taken at %0d",
+             u_axi.write_accept_cycle[ticket], u_stream.first_i_cycle);
+    check_status_idle("after the batch that waited for BIST");
+    check_counters("after the batch that waited for BIST");
   endtask
 
   // Fail bits of the SRAMs whose paths end in one of the comma-separated suffixes, as the SRAM model matches them.
@@ -1396,11 +1469,12 @@ module efa_tb;
     first = 0;
     for (int n = 0; n <= faults.len(); n++) begin
       if (n == faults.len() || faults[n] == ",") begin
-        suffix = (n > first) ? faults.substr(first, n - 1) : "";
+        suffix = (n > first) ? plain_path(faults.substr(first, n - 1)) : "";
         first = n + 1;
         for (int p = 0; p < N_PART; p++) begin
           for (int b = 0; b < 8; b++) begin
-            path = $sformatf("%s.dut.gen_part[%0d].u_part.gen_bank[%0d].u_bank.u_ram", bench_scope, p, b);
+            path = plain_path($sformatf("%s.dut.gen_part[%0d].u_part.gen_bank[%0d].u_bank.u_ram", bench_scope, p,
+                                        b));
             if (suffix.len() > 0 && suffix.len() <= path.len() &&
                 path.substr(path.len() - suffix.len(), path.len() - 1) == suffix) begin
               bits[8*p + b] = 1'b1;
@@ -1480,6 +1554,34 @@ module efa_tb;
     u_axi.check_read(ADDR_BIST_FAIL_HI, fail_bits[63:32]);
   endtask
 
+  // A TAP reset after an odd number of TAP starts must start nothing. This run is not in the
+  // sign-off list: the TAP resets its start toggle, and the core takes that change as a start.
+  task automatic test_tap_reset_after_start();
+    logic [11:0] status;
+    int started;
+    power_up();
+    u_jtag.idle(2);
+    u_jtag.mbist_start();
+    started = int'(cycle);
+    do begin
+      u_jtag.mbist_status(status);
+      if (int'(cycle) - started > 20000) begin
+        fail("BIST started by the TAP did not finish");
+        break;
+      end
+    end while (!status[1]);
+    model_bist_done = 1;
+    clear_sticky(32'h10);
+    check_status_idle("after the TAP's BIST run");
+    #13ns;
+    trst_n = 1'b0;
+    #97ns;
+    trst_n = 1'b1;
+    u_jtag.idle(3);
+    wait_cycles(20);
+    check_status_idle("after a TAP reset that followed a TAP start");
+  endtask
+
   // SEQUENCE
   initial begin
     bench_scope = $sformatf("%m");
@@ -1502,9 +1604,9 @@ module efa_tb;
       "workload": test_workload();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
-      "reset_tap": test_reset_tap();
       "conflicts": test_conflicts();
       "bist": test_bist();
+      "tap_reset_after_start": test_tap_reset_after_start();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(50);

@@ -32,6 +32,7 @@ module efa_tb_axi
     logic [3:0] strb;
     logic [1:0] expect_resp;
     logic check;
+    logic [3:0] aw_delay;              // AW offered this many axi_clk edges after W
     logic [31:0] ticket;
   } write_t;
 
@@ -101,12 +102,12 @@ module efa_tb_axi
 
   // TASKS
   function automatic int post_write(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp,
-                                    logic [3:0] strb = 4'hF, bit check = 1);
+                                    logic [3:0] strb = 4'hF, bit check = 1, int aw_delay = 0);
     int ticket;
     ticket = write_tickets;
     write_tickets++;
     write_queue.push_back('{addr: addr, data: data, strb: strb, expect_resp: expect_resp, check: check,
-                            ticket: ticket});
+                            aw_delay: 4'(aw_delay), ticket: ticket});
     return ticket;
   endfunction
 
@@ -245,7 +246,9 @@ module efa_tb_axi
         w_shown = 0;
         aw_wait = 0;
         w_wait = 0;
-        if (roll(write_skew_percent)) begin
+        if (write_active.aw_delay != 0) begin
+          aw_wait = int'(write_active.aw_delay);
+        end else if (roll(write_skew_percent)) begin
           if (roll(50)) begin
             aw_wait = 1 + int'(random_state % 3);
           end else begin

@@ -179,6 +179,26 @@ package efa_tb_pkg;
     $display("case %s: %0d batches", name, count);
   endfunction
 
+  // SRAM PATHS
+  // The plain form in which the SRAM model compares its path with +sram_fault: escaped names
+  // lose their backslash and closing space, and each level its u_ prefix.
+  function automatic string plain_path(string name);
+    string plain;
+    plain = "";
+    for (int n = 0; n < name.len(); n++) begin
+      if (name[n] == "\\" || name[n] == " ") begin
+        continue;
+      end
+      if ((plain.len() == 0 || plain[plain.len() - 1] == ".") && n + 1 < name.len() && name[n] == "u" &&
+          name[n + 1] == "_") begin
+        n++;
+        continue;
+      end
+      plain = {plain, name.substr(n, n)};
+    end
+    return plain;
+  endfunction
+
   // TABLE POINTS READ BY A BATCH
   function automatic int cell_of(logic [31:0] coordinate_i, logic [31:0] coordinate_j);
     logic [31:0] difference;
