@@ -64,17 +64,37 @@ set sram_master_db [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [expr {double([$sram_master_db getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
 set column_pitch [expr {$channel_width + $sram_width}]
+
+# Each row is raised to the first height at which the SRAMs' M4 pins lie on M4 tracks, or the
+# router finds no way into them. The upper row is mirrored, so its pins count from its top edge.
+# The SRAMs' M4 obstructions are wide metal, so the rows stand at least 72 nm apart.
+set wide_spacing [expr {round(0.072 * $dbu)}]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_offset [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_offset}]
+set pin_box [[lindex [[$sram_master_db findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_height [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_heights {}
+set floor [expr {round($core_margin * $dbu)}]
+foreach orientation $sram_orientations {
+    set pin [expr {$orientation eq "MX" ? [$sram_master_db getHeight] - $pin_height : $pin_height}]
+    set track [expr {($floor + $pin - $track_offset + $track_pitch - 1) / $track_pitch}]
+    set y [expr {$track_offset + $track * $track_pitch - $pin}]
+    lappend row_heights $y
+    set floor [expr {$y + [$sram_master_db getHeight] + $wide_spacing}]
+}
+
 set index 0
 foreach name $srams {
     set column [expr {$index % $sram_columns}]
     set row [expr {$index / $sram_columns}]
     set offset [expr {round(($channel_width + $column * $column_pitch) / $site_width) * $site_width}]
     set x [expr {$core_margin + $offset}]
-    set y [expr {$core_margin + $row * $sram_height}]
+    set y [expr {double([lindex $row_heights $row]) / $dbu}]
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $sram_orientations $row] -exact
     incr index
 }
-set cluster_north [expr {$core_margin + 2 * $sram_height}]
+set cluster_north [expr {double([lindex $row_heights end] + [$sram_master_db getHeight]) / $dbu}]
 
 # CHANNELS
 # Global placement may put address drivers and steering cells into the channels, but not fill

@@ -45,6 +45,7 @@ proc remove_unread {net} {
     }
 }
 
+set scan_port_buffer BUFx4_ASAP7_75t_R
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
     set band [lsort -integer -index 1 $band]
@@ -55,11 +56,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [output_net $inst]
     }
 
-    # The RTL ties the scan output low; its tie cell and port buffer go.
+    # The RTL ties the scan output low; its tie cell and port buffer go. The last flop may also
+    # feed logic, so the port gets a buffer of its own, placed below the pin and kept by repair.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
-    $port connect $previous
     remove_unread $tied
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set pin_box [$port getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 }
 puts "scan stitching: $count flops in $scan_chains chains of at most $chain_length"

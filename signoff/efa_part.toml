@@ -50,9 +50,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # SRAM
+# The platform ships no layout for the SRAM, so the GDS holds it as an empty cell and it is judged
+# as a black box with the pins of its LEF.
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# POWER
+# The activity is that of the power-virus run while its j-particles stream.
+[power]
+workload = "+test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # SCAN
 [[inserted]]

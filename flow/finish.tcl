@@ -1,0 +1,46 @@
+source flow/settings.tcl
+set corners {slow fast}
+source flow/corners.tcl
+read_db $::env(RESULTS)/route.odb
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# FILL
+# Every gap in the rows gets a filler cell of the threshold voltage beside it. Decap cells are
+# left out, since after routing they can break spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# FINAL CHECKS
+drt::check_drc -output_file $::env(RESULTS)/final_drc.rpt
+check_antennas -report_file $::env(RESULTS)/final_antennas.rpt
+source flow/checks.tcl
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS)/final.odb
+write_def $::env(RESULTS)/final.def
+write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $::env(RESULTS)/final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(RESULTS)/final.spef
+}
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+foreach corner $corners {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -digits 1 -format end -group_path_count 5
+    report_checks -path_delay min -corner $corner -digits 1 -format end -group_path_count 5
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -digits 1 -fields {fanout cap slew} > $::env(RESULTS)/final_paths.rpt
+report_checks -path_delay min -digits 1 -fields {fanout cap slew} >> $::env(RESULTS)/final_paths.rpt
+report_design_area
