@@ -9,14 +9,20 @@ BLACKBOXES := $(BLACKBOXES_$(LEVEL))
 include tools/tools.mk
 include tools/sim.mk
 SIGNOFF = signoff run -j $(THREADS)
+MERGE_GDS = klayout -b -r flow/merge_gds.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power_grid place ci ci-flow check-floorplan check-floorplan-bad eqcheck early FORCE
+.PHONY: synth floorplan power_grid place cts route finish abstracts picture ci ci-flow check-floorplan check-floorplan-bad eqcheck early FORCE
+.PHONY: check-top-floorplan check-top-floorplan-bad
 
 synth: $(BUILD)/$(LEVEL).v
 floorplan: $(BUILD)/floorplan.odb
 power_grid: $(BUILD)/power_grid.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.gds
+abstracts: $(BUILD)/abstract/$(LEVEL).lef
 
 # CONTENT STAMPS
 # A stage's stamp holds the hashes of its inputs and settings, and is rewritten only when they
@@ -29,12 +35,23 @@ endef
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk flow/settings.tcl,$(SYNTHESIZE) $(LEVEL) $(BLACKBOXES))
+# The top has floorplan, power grid and placement stages of its own (TOP LEVEL).
+ifneq ($(LEVEL),efa_top)
 $(BUILD)/floorplan.stamp: $(BUILD)/$(LEVEL).v FORCE
 	$(call stamp,$(BUILD)/$(LEVEL).v $(SDC) flow/floorplan.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/power_grid.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC) flow/power_grid.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/place.stamp: $(BUILD)/power_grid.odb FORCE
 	$(call stamp,$(BUILD)/power_grid.odb $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+endif
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(SDC) flow/route.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+$(BUILD)/finish.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(SDC) flow/finish.tcl flow/merge_gds.py flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT) $(MERGE_GDS))
+$(BUILD)/abstracts.stamp: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(SDC) flow/abstracts.tcl flow/settings.tcl flow/corners.tcl tools/tools.mk,$(LAYOUT))
 
 # STAGES
 LAYOUT_ENV = RESULTS=$(BUILD) TOP=$(LEVEL) SDC=$(SDC) EFA_MODE=flow
@@ -43,6 +60,7 @@ $(BUILD)/$(LEVEL).v: $(BUILD)/synth.stamp
 	EFA_MODE=flow $(SYNTHESIZE) $(LEVEL) $(BUILD) $(SDC) "$(BLACKBOXES)" $(RTL_FILES) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@cat $(BUILD)/synth_vt.txt
 
+ifneq ($(LEVEL),efa_top)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(LAYOUT_ENV) NETLIST=$(BUILD)/$(LEVEL).v $(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
 		|| { tail -30 $(BUILD)/floorplan.log; exit 1; }
@@ -54,6 +72,109 @@ $(BUILD)/power_grid.odb: $(BUILD)/power_grid.stamp
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null \
 		|| { tail -30 $(BUILD)/place.log; exit 1; }
+endif
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/cts.log; exit 1; }
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/route.log; exit 1; }
+
+# The database, DEF and netlist come from the layout tool, the GDS from KLayout, which merges
+# the cells' layouts into the routed DEF.
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/finish.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(MERGE_GDS) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -rd top_name=$(LEVEL) > $(BUILD)/merge_gds.log 2>&1 \
+		|| { tail -30 $(BUILD)/merge_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's Liberty view is written in a session of its own, from constraints without the
+# port drivers: with several corners loaded every view would take the slow clock-to-output, and
+# a driver on the clock port would be counted into every arc.
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstracts.stamp
+	@mkdir -p $(BUILD)/abstract
+	grep -v set_driving_cell $(SDC) > $(BUILD)/abstract/$(LEVEL).sdc
+	for corner in slow typical fast; do \
+		$(LAYOUT_ENV) SDC=$(BUILD)/abstract/$(LEVEL).sdc CORNER=$$corner $(LAYOUT) -log $(BUILD)/abstract_$$corner.log flow/abstracts.tcl > /dev/null \
+			|| { tail -30 $(BUILD)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# TOP LEVEL
+# The partitions are macros at the top. Until the routed partition's views exist, the layout uses
+# placeholder views written from the placed partition; PARTITION_LEF and PARTITION_LIB switch to
+# the real ones. The partition is placed first (make LEVEL=efa_part place). The power grid step
+# also writes the bumps' feed points for sign-off.
+PARTITION_DB ?= build/efa_part/place.odb
+PLACEHOLDER := build/efa_top/placeholder
+PARTITION_LEF ?= $(PLACEHOLDER)/efa_part.lef
+PARTITION_LIB ?= $(PLACEHOLDER)/efa_part_slow.lib
+ifeq ($(LEVEL),efa_top)
+BUMPS := signoff/efa_top.power.toml
+TOP_LAYOUT_ENV = $(LAYOUT_ENV) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB)
+TOP_SCRIPTS := flow/top_settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk
+
+$(PLACEHOLDER)/views.stamp: $(PARTITION_DB) FORCE
+	$(call stamp,$(PARTITION_DB) constraints/efa_part.sdc flow/top_partition_views.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+$(BUILD)/floorplan.stamp: $(BUILD)/$(LEVEL).v $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+	$(call stamp,$(BUILD)/$(LEVEL).v $(PARTITION_LEF) $(PARTITION_LIB) $(SDC) flow/top_floorplan.tcl $(TOP_SCRIPTS),$(LAYOUT))
+$(BUILD)/power_grid.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(PARTITION_LIB) $(SDC) flow/top_power_grid.tcl $(TOP_SCRIPTS),$(LAYOUT))
+$(BUILD)/place.stamp: $(BUILD)/power_grid.odb FORCE
+	$(call stamp,$(BUILD)/power_grid.odb $(PARTITION_LIB) $(SDC) flow/top_place.tcl flow/top_scan_swap.tcl flow/top_regions.tcl flow/top_scan_stitch.tcl flow/top_checks.tcl $(TOP_SCRIPTS),$(LAYOUT))
+
+# As for the partition's own views: one corner a session, from constraints without port drivers.
+$(PLACEHOLDER)/efa_part.lef $(PLACEHOLDER)/efa_part_slow.lib &: $(PLACEHOLDER)/views.stamp
+	grep -v set_driving_cell constraints/efa_part.sdc > $(PLACEHOLDER)/efa_part.sdc
+	for corner in slow typical fast; do \
+		RESULTS=$(BUILD) SDC=$(PLACEHOLDER)/efa_part.sdc EFA_MODE=flow PARTITION_DB=$(PARTITION_DB) CORNER=$$corner \
+			$(LAYOUT) -log $(BUILD)/partition_views_$$corner.log flow/top_partition_views.tcl > /dev/null \
+			|| { tail -30 $(BUILD)/partition_views_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(TOP_LAYOUT_ENV) NETLIST=$(BUILD)/$(LEVEL).v $(LAYOUT) -log $(BUILD)/floorplan.log flow/top_floorplan.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/floorplan.log; exit 1; }
+
+$(BUILD)/power_grid.odb: $(BUILD)/power_grid.stamp
+	$(TOP_LAYOUT_ENV) BUMPS=$(BUMPS) $(LAYOUT) -log $(BUILD)/power_grid.log flow/top_power_grid.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/power_grid.log; exit 1; }
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(TOP_LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/place.log flow/top_place.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/place.log; exit 1; }
+endif
+
+# TOP LAYOUT PICTURE
+doc/efa_top_layout.png: build/efa_top/place.def $(PARTITION_LEF) scripts/top_layout_image.tcl
+	PARTITION_LEF=$(PARTITION_LEF) DEF=build/efa_top/place.def IMAGE=build/efa_top/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -no_splash -exit scripts/top_layout_image.tcl > build/efa_top/layout_image.log 2>&1 \
+		|| { tail -30 build/efa_top/layout_image.log; exit 1; }
+	cp build/efa_top/layout.png $@
+
+# TOP FLOORPLAN AND SCAN RULES
+check-top-floorplan:
+	$(MAKE) LEVEL=efa_top place
+	DATABASE=build/efa_top/place.odb $(LAYOUT) scripts/check_top_floorplan.tcl
+
+# The rules must reject this database: a partition turned to R0 in the upper row, a channel
+# widened past 12 um, a stream pin moved to the north edge, a signal pin on M8 and the first of
+# the top's chains cut.
+check-top-floorplan-bad:
+	$(MAKE) LEVEL=efa_top place
+	DATABASE=build/efa_top/place.odb BAD_DATABASE=build/efa_top/bad_place.odb $(LAYOUT) tests/cases/bad_top_floorplan.tcl
+	DATABASE=build/efa_top/bad_place.odb $(LAYOUT) scripts/check_top_floorplan.tcl
+
+# LAYOUT PICTURE
+# doc/LEVEL_layout.png is drawn from the final DEF by this target.
+picture: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def WIDTH=520 PICTURE=doc/$(LEVEL)_layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -30 $(BUILD)/picture.log; exit 1; }
 
 # EQUIVALENCE OF THE PLACED NETLIST
 eqcheck: $(BUILD)/place.odb

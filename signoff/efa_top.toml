@@ -1,4 +1,5 @@
-include = "signoff/efa_top.limits.toml"
+# The power file holds the bumps' feed points, written by the power grid step.
+include = ["signoff/efa_top.limits.toml", "signoff/efa_top.power.toml"]
 design = "designs/efa_top.json"
 
 [files]
@@ -51,11 +52,16 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # PARTITION AND SRAM
+# An early run of the placed top can take the placeholder views of the placed partition:
+# -D partition_views=build/efa_top/placeholder.
+[vars]
+partition_views = "build/efa_part"
+
 [[macro]]
 name = "efa_part"
-lef = "build/efa_part/efa_part.lef"
+lef = "$partition_views/efa_part.lef"
 gds = "build/efa_part/final.gds"
-lib = { slow = "build/efa_part/efa_part_slow.lib", typical = "build/efa_part/efa_part_typical.lib", fast = "build/efa_part/efa_part_fast.lib" }
+lib = { slow = "$partition_views/efa_part_slow.lib", typical = "$partition_views/efa_part_typical.lib", fast = "$partition_views/efa_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

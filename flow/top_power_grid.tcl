@@ -1,0 +1,117 @@
+source flow/top_settings.tcl
+source flow/libraries.tcl
+read_liberty $::env(PARTITION_LIB)
+read_db $::env(RESULTS)/floorplan.odb
+source flow/constraints.tcl
+
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# The bumps feed an M9 and M8 mesh over the whole die: straps of 1.6 um, each net every 5.2 um,
+# which is as close as the 1 um spacing of wide M8 and M9 wires allows. The grid is sized for the
+# plan's 3.9 W/mm2 over the SRAM clusters at 1.25 times the load (6.2 A/mm2 at 0.63 V), which
+# also covers the 2.9 W/mm2 elsewhere. At 0.4 ohm a square, each layer spreads as a sheet of
+# 1.3 ohm a square, and a bump's 15.5 mA drops about 5 mV across its 50 um cell, a third of the
+# top's share (2.6% of 0.63 V, 16.4 mV).
+# In the spine and the west channel the cells' M1 and M2 rails join M5 straps, each net every
+# 2.7 um, which reach M8 through stacked vias. M6 and M7 there are left to the buses. With the
+# partitions at 2.9 W/mm2, an estimate on the placed top put VDD's worst drop at the dense west
+# end of the spine: 6.6 mV with M5 straps every 5.4 um, 3.9 mV at 2.7 um.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Two rows of cuts keep each stack's pads on M6 and M7 to a few tracks of the spine's buses.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
+# Denser V8 arrays break the kit's rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The partitions' supply pins are M6 straps (0.288 um, each net every 5.4 um). M7 straps of
+# 0.544 um, each net every 10.8 um, join them to M8 and keep most of M7 free for the host
+# wires over partition 0 and the scan wires over the others. The M6 pins then carry current at
+# most 5.4 um to an M7 strap, which drops under 1 mV at the cluster's density.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
+# V6 cuts closer than 45 nm break the kit's spacing rule, which pdngen's default arrays do.
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+pdngen
+
+# SUPPLY CHECK
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(RESULTS)/power_grid_$net.rpt
+}
+
+# BUMPS
+# Each rail's bumps stand on a 50 um grid centred on the die, VSS half a pitch from VDD in x
+# and y. Sign-off feeds each bump at points on the M9 straps of its net under its 16 um pad, at
+# the middle and near both ends of the pad.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+proc bump_positions {width shift} {
+    set count [expr {int(($width - $::bump_pad) / $::bump_pitch) + 1}]
+    set first [expr {($width - ($count - 1) * $::bump_pitch) / 2 + $shift}]
+    set positions {}
+    for {set index -1} {$index <= $count} {incr index} {
+        set position [expr {$first + $index * $::bump_pitch}]
+        if {$position >= $::bump_pad / 2 && $position <= $width - $::bump_pad / 2} {
+            lappend positions $position
+        }
+    }
+    return $positions
+}
+set half_pad [expr {$bump_pad / 2}]
+set sources {}
+foreach net {VDD VSS} shift [list 0 [expr {$bump_pitch / 2}]] {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set points {}
+    foreach x [bump_positions $die_width $shift] {
+        foreach y [bump_positions $die_height $shift] {
+            foreach strap [lsort -real -unique $straps] {
+                if {abs($strap - $x) <= $half_pad} {
+                    foreach step {-0.75 0 0.75} {
+                        lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step * $half_pad}]]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $points]} {
+        error "bumps: no M9 strap of $net under any bump"
+    }
+    dict set sources $net $points
+}
+set toml [open $::env(BUMPS) w]
+puts $toml "# Generated by flow/top_power_grid.tcl (make LEVEL=efa_top power_grid): the bumps' feed points."
+puts $toml "\[power\]"
+dict for {net points} $sources {
+    puts $toml "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $toml
+
+write_db $::env(RESULTS)/power_grid.odb
+write_def $::env(RESULTS)/power_grid.def

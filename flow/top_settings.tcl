@@ -1,0 +1,49 @@
+# PARTITIONS
+# Eight copies of the hardened partition in two rows of four. The upper row is mirrored about
+# the x axis, so that every partition has its pins on the edge that faces the spine.
+set partition_master efa_part
+set partition_columns 4
+set partition_orientations {R0 MX}    ;# lower row (even partitions), upper row (odd)
+set channel_width 10.0                ;# between columns and up the west edge of the lower row
+set max_channel_width 12.0
+set pin_grid 0.048                    ;# M5 pitch, so that the partitions' pins sit on the top's tracks
+
+# SPINE
+# The broadcast bus (about 140 bits east) and the result bus (about 130 bits west) run on M4 and
+# M6 along the spine. 24 um holds about 500 M4 and 375 M6 tracks, three times what the two buses
+# take, which leaves room for the stations' own wiring and the partitions' pin escapes.
+set spine_height 24.03                ;# 89 rows
+set row_height 0.27
+set site_width 0.054
+set macro_halo 1.0
+set macro_halo_y 0.54                 ;# two rows between the spine's cells and the partitions' pins
+
+# CELLS
+# As in the partition: flops, latches and clock gates stay RVT, and every flop needs a scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# PINS
+# The host interface and clock enter on the south edge at the southwest corner and rise on M7
+# over partition 0. JTAG, scan control and the top's own chains enter on the west edge at the
+# spine. Each partition's scan data pins sit on the die edge beside it.
+set vertical_pin_layer M7
+set horizontal_pin_layer M6
+set pin_step 0.384                    ;# six M7 tracks between pins on an edge
+
+# ROUTING
+set min_routing_layer M2              ;# M1 holds cell pins and rails only
+set max_routing_layer M7
+set power_layers {M8 M9}              ;# power only
+
+# POWER GRID
+# Bumps at a 50 um pitch for each rail over the whole die, VSS offset by half a pitch from VDD.
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# SCAN
+# The top's own chains follow the partitions' 8 x 15 in the scan ports.
+set scan_chains 16
+set first_scan_chain 120
+set max_chain_length 450
