@@ -220,3 +220,10 @@ Found during the work
      - medium
      - Open (``signoff/pending``).
      - not built yet
+   * - 30
+     - A TAP reset clears the TAP's start toggle; after an odd number of TAP BIST starts the
+       core side sees the change as a new start, and BIST overwrites the table.
+     - high
+     - Open (``signoff/pending``); the fix is to keep the core side from taking a change
+       made by the TAP reset as a start.
+     - ``+test=tap_reset_after_start`` (fails; not in the run list)

@@ -1,0 +1,9 @@
+run,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,note
+synth_1,3e968d9,efa_part,synthesis,,,,,,,"42,709 cells at N_I = 4, 6,847 flops; gatesyn estimate met by 4 ps"
+place_0,3e968d9,efa_part,global placement,-1.260,,,,,,"no setup repair in the place stage; SRAM address paths; 30.6% SLVT in synthesis"
+synth_2,5b53908,efa_part,synthesis,,,,,,"5,770 cells + 5,618 SRAM","41,435 cells at N_I = 2, 6,407 flops, 14.8% SLVT"
+synth_2,5b53908,efa_top,synthesis,,,,,,,"12,850 cells with efa_part as a black box, 6,108 flops"
+place_1,5b53908,efa_part,detailed placement,0.0226,0.0,,,,12300,"ideal clocks, 50.1% utilization, 21.6% SLVT, 12 chains of 534 flops (over the limit)"
+place_2,8e78fb8,efa_part,detailed placement,0.0246,0.0,,,,12298,"CI run: ideal clocks, 50% utilization, 20.2% SLVT, 15 chains of at most 428 flops, placed netlist equivalent to the RTL"
+route_1,8e78fb8+,efa_part,whole sign-off,0.0214,0.0,0.0066,0,0,12452,"first routed database; SRAM rows moved onto M4 tracks; fails port_buffers (8 scan_out), IR 0.64%, rtl (2 registers)"
+route_2,8e78fb8+,efa_part,whole sign-off,0.0236,0.0,0.0110,0,0,12462,"scan_out port buffers, M5 straps at 2.842 um placed at the SRAM channels; IR 0.22%; only rtl (2 registers) and record open"
