@@ -48,15 +48,20 @@ foreach inst [$block getInsts] {
     }
 }
 rule [expr {[llength $srams] == 8}] "eight SRAMs are placed ([llength $srams])"
-set bottom [$core yMin]
+# The bottom row may stand up to 1 um above the core edge and the top row up to 1 um above
+# it, so that the SRAM pins land on the M4 tracks.
+set dbu_um [[ord::get_db_block] getDbUnitsPerMicron]
+set bottom [lindex [lsort -integer [lmap inst $srams {[$inst getBBox] yMin}]] 0]
+rule [expr {$bottom - [$core yMin] <= $dbu_um}] "the SRAM cluster stands against the south edge"
 foreach inst $srams {
     set box [$inst getBBox]
     set name [$inst getName]
     set orient [$inst getOrient]
+    set gap [expr {[$box yMin] - $bottom - [$box dy]}]
     if {[$box yMin] == $bottom} {
         rule [expr {$orient eq "R0"}] "$name in the bottom row is R0 ($orient)"
     } else {
-        rule [expr {$orient eq "MX" && [$box yMin] == $bottom + [$box dy]}] "$name in the top row is MX and stacked on the bottom row ($orient)"
+        rule [expr {$orient eq "MX" && $gap >= 0 && $gap <= $dbu_um}] "$name in the top row is MX and stacked on the bottom row ($orient)"
     }
 
     # Channel on the pin side: nothing but the core edge or another SRAM's east side within it.
