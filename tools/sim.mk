@@ -1,5 +1,5 @@
 # SIMULATION OF THE TOP-LEVEL TESTBENCH
-# bench runs every entry of BENCH_RUNS in Verilator from one build; bench-poppy runs
+# bench runs every entry of BENCH_RUNS in Verilator from one build; bench-four-state runs
 # BENCH_POPPY_RUNS in Poppy, in four states. A run passes when its log holds BENCH PASS
 # and no BENCH FAIL or simulator error.
 BENCH_FILELIST := tb/efa_tb.f
@@ -34,7 +34,7 @@ VERILATOR_BENCH = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 
 POPPY_BENCH = poppy sim --timescale 1ns/1ps --build-threads $(BENCH_THREADS) --threads 1 \
 	-f $(BENCH_FILELIST) --top $(BENCH_TOP) --seed $(BENCH_SEED)
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
@@ -61,7 +61,7 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	echo "all runs $$total ms"; \
 	exit $$failed
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@echo "$$BENCH_RUNS" > $(BENCH_DIR)/runs.txt
 	@failed=0; \
