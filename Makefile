@@ -12,7 +12,7 @@ SIGNOFF = signoff run -j $(THREADS)
 MERGE_GDS = klayout -b -r flow/merge_gds.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power_grid place cts route eco finish abstracts picture ci ci-flow check-floorplan check-floorplan-bad eqcheck early FORCE
+.PHONY: synth floorplan power_grid place cts route eco finish abstracts picture ci ci-flow check-floorplan check-floorplan-bad equivalence early FORCE
 .PHONY: check-top-floorplan check-top-floorplan-bad
 
 synth: $(BUILD)/$(LEVEL).v
@@ -225,7 +225,7 @@ picture: $(BUILD)/final.odb
 		|| { tail -30 $(BUILD)/picture.log; exit 1; }
 
 # EQUIVALENCE OF THE PLACED NETLIST
-eqcheck: $(BUILD)/place.odb
+equivalence: $(BUILD)/place.odb
 	$(PROVE_EQUAL) $(LEVEL) $(BUILD)/place.v $(BUILD)/stages $(BUILD)/equivalence $(RTL_FILES)
 
 # FLOORPLAN AND SCAN RULES
@@ -273,7 +273,7 @@ ci-function-%:
 
 ci-flow:
 	$(MAKE) LEVEL=efa_part place
-	$(MAKE) LEVEL=efa_part eqcheck
+	$(MAKE) LEVEL=efa_part equivalence
 	$(MAKE) early
 	$(MAKE) LEVEL=efa_part check-floorplan
 

@@ -160,7 +160,7 @@ Second review
      - high
      - The toggle runs freely and is cleared by one pulse when both resets become
        asserted; power-up reset at least 16 core cycles.
-     - every run's power-up, in four states (``make bench-poppy``); reset_axi ends with 26
+     - every run's power-up, in four states (``make bench-four-state``); reset_axi ends with 26
        joint resets, the AXI reset released from 13 cycles before to 12 after the core reset
    * - 23
      - An asynchronously asserted core reset changes loader flops inside the setup window

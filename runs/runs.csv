@@ -1,5 +1,5 @@
 run,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,note
-synth_1,3e968d9,efa_part,synthesis,,,,,,,"42,709 cells at N_I = 4, 6,847 flops; gatesyn estimate met by 4 ps"
+synth_1,3e968d9,efa_part,synthesis,,,,,,,"42,709 cells at N_I = 4, 6,847 flops; synthesis estimate met by 4 ps"
 place_0,3e968d9,efa_part,global placement,-1.260,,,,,,"no setup repair in the place stage; SRAM address paths; 30.6% SLVT in synthesis"
 synth_2,5b53908,efa_part,synthesis,,,,,,"5,770 cells + 5,618 SRAM","41,435 cells at N_I = 2, 6,407 flops, 14.8% SLVT"
 synth_2,5b53908,efa_top,synthesis,,,,,,,"12,850 cells with efa_part as a black box, 6,108 flops"
