@@ -11,9 +11,14 @@ link_design $::env(TOP)
 source flow/constraints.tcl
 
 # OUTLINE
-# The core holds the synthesized cells with their growth to routing, taps included, and the
-# SRAMs at the planned utilization, in a rectangle of the planned aspect. Flops count at the
-# size of the scan flops that replace them.
+# The outline is frozen at its size at RTL freeze, so that closure work moves the utilization and
+# not the outline that the top is built around. The estimate from the synthesized cells, their
+# growth to routing and the SRAMs is printed beside it; it should stay within a point of 53%.
+# Flops count at the size of the scan flops that replace them.
+set core_width 194.022                ;# 3,593 sites
+set core_height 121.500               ;# 450 rows
+set row_height 0.27
+set site_width 0.054
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,13 +35,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set estimate [expr {($cell_area * (1 + $growth) + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, estimated utilization %.1f%% (planned %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $estimate}] [expr {100.0 * $utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
