@@ -282,3 +282,4 @@ ci-flow:
 # BIST simulations of the final netlists (tools/netlist_sim.mk).
 -include scripts/checks.mk
 -include tools/netlist_sim.mk
+-include flow/handoff.mk
