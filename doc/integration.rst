@@ -1,0 +1,531 @@
+================================
+Tomintoul-EFA: integration notes
+================================
+
+``efa_top`` is one hard macro of 824.688 x 281.61 um in ASAP7. It holds eight placements of
+the hardened partition ``efa_part`` in two rows of four, the lower row in R0 and the upper
+row mirrored about the x axis, and a 29.97 um spine between the rows with the stream units,
+the register file, the table loader, the memory BIST and the TAP. The core clock is
+0.941 ns (1.063 GHz), and the AXI4-Lite clock is made inside the block at half that rate.
+Signal pins stand on the south and north edges on M7 and on the west edge on M6. Power
+comes from bumps over the whole outline onto the block's M9 straps.
+
+The block is not signed off. The partition passed its whole sign-off at commit 0cb60ba, and
+the top's last whole run, at commit 1a27344, leaves the items listed under
+`Sign-off state`_. We name the commit of the run behind each figure below, and we will update
+the figures of commit 1a27344 from the release run.
+
+Outline
+=======
+
+Coordinates are in um from the die's lower left corner, from the final database of commit
+1a27344.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - die
+     - 0 to 824.688
+     - 0 to 281.610
+   * - lower row, partitions 0, 2, 4, 6 (R0)
+     - from 9.984, 216.144, 422.304 and 628.464, each 196.182 wide
+     - 2.160 to 125.820
+   * - spine
+     - 0 to 824.688
+     - 125.820 to 155.790
+   * - upper row, partitions 1, 3, 5, 7 (MX)
+     - as the lower row
+     - 155.790 to 279.450
+
+The west channel, x = 0 to 9.984 beside the lower row, holds the clock's root. The channels
+between columns are 9.978 um wide, and 2.16 um separate the partitions from the north and
+south edges. Standard cells stand only in the spine and the west channel.
+
+Pins
+====
+
+Signal pins are 0.032 x 0.070 um shapes on the die edge, placed by
+``flow/top_floorplan.tcl``. On the south and north edges they sit on M7 at a step of 0.384 um
+(six M7 tracks), and on the west edge on M6 at a step of 0.70 to 0.77 um. Positions are pin
+centres in the final database of commit 1a27344. The bits of a bus follow in order, lowest
+first, from west to east or from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - position (um)
+   * - ``clk``, ``rst_n``
+     - south, M7
+     - x = 4.624 and 5.008, in the west channel
+   * - ``s_valid``, ``s_ready``, ``s_last``, ``s_data``
+     - south, M7
+     - x = 10.960 to 60.880 (``s_data[0]`` at 12.112)
+   * - ``m_valid``, ``m_ready``, ``m_last``, ``m_data``
+     - south, M7
+     - x = 61.264 to 111.184 (``m_data[0]`` at 62.416)
+   * - ``axi_*``, including ``axi_phase`` and ``axi_rst_n``, in name order
+     - south, M7
+     - x = 111.568 to 152.656 (``axi_rst_n`` at 137.680)
+   * - scan data of the partitions
+     - south for even, north for odd partitions, M7
+     - see `Scan`_
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``, ``scan_en``, ``test_mode``
+     - west, M6
+     - y = 126.800 to 131.856, in that order
+   * - ``scan_in[120]`` to ``scan_in[135]`` and ``scan_out[120]`` to ``scan_out[135]``,
+       in pairs
+     - west, M6
+     - y = 132.560 to 154.768
+
+The host pins lie under partition 0, and the top carries their wires on M7 over it up to the
+spine. No pin stands on the east edge. ``VDD`` and ``VSS`` have no signal pins and are described
+under `Power`_.
+
+Clock
+=====
+
+``clk`` enters at x = 4.624 on the south edge. The block's clock trunk of SLVT BUFx12f rises
+about 140 um up the west channel and runs about 730 um east along the spine. ``axi_clk`` is
+``clk`` through a clock gate that opens every other cycle, and ``axi_phase`` is high in the
+core cycle that ends on an ``axi_clk`` rising edge. The host drives and samples AXI4-Lite on
+``clk`` with ``axi_phase`` as its enable, as the interface notes describe. ``tck`` enters
+on the west edge and is asynchronous to both.
+
+We count every port budget from the mean clock arrival at the block's own registers (a
+reference register next to the mean), not from the clock pin. The table gives
+that mean, midway between early and late arrival, from the whole sign-off run of commit
+1a27344. It is to be updated at release. In scan shift ``clk`` arrives within 0.4 ps of its
+functional figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, modes
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - largest offset of a port register from the mean (SS, TT, FF)
+   * - ``clk``, func and bist
+     - 538.8
+     - 397.7
+     - 319.3
+     - 16.4, 33.6, 48.4 ps
+   * - ``axi_clk``, func and bist
+     - 550.8
+     - 400.4
+     - 316.5
+     - 5.8, 4.7, 4.1 ps
+   * - ``tck``, every mode
+     - 134.4
+     - 94.8
+     - 73.7
+     - 63.7, 45.8, 34.6 ps (``tdo`` on the falling edge)
+
+The project's own arrival check on the same database (late arrivals at SS) puts the latest
+core register 596.7 ps after the pin against the 600 ps target, the latest AXI register at
+584.6 ps against 715 ps, and the skew across the array at 51.8 ps against 100 ps.
+
+Port budgets
+============
+
+A budget is the delay outside the block, counted from the clock edge at the mean arrival
+above. An external register clocked with the same latency sees the budget as given.
+Where the chip clocks it earlier or later, the difference comes out of or adds to the budget.
+At SS, for example, an ``s_data`` bit launched by one edge must reach its pin no later than
+538.8 + 425 = 963.8 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
+An input must therefore hold its value until the mean arrival of the edge that captures it,
+and an output changes no earlier than the mean arrival of the edge that launches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - maximum input or output delay
+   * - ``s_valid``, ``s_data``, ``s_last`` in, ``s_ready`` out
+     - clk
+     - 425 ps
+   * - ``m_ready`` in, ``m_valid``, ``m_data``, ``m_last`` out
+     - clk
+     - 380 ps
+   * - AXI4-Lite ports
+     - axi_clk
+     - 941 ps (half of 1.882 ns)
+   * - ``axi_phase`` out
+     - clk
+     - 470.5 ps (half of 0.941 ns)
+   * - ``tms``, ``tdi`` in, ``tdo``, ``tdo_en`` out
+     - tck (outputs from its falling edge)
+     - 20 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - clk
+     - 5 ns in scan shift (10 ns period), 235.25 ps in func and bist
+   * - ``rst_n``, ``axi_rst_n``, ``trst_n``
+     - none
+     - at most 941 ps from the pin to the first register, no hold check
+
+In scan shift the stream ports keep their 425 ps and 380 ps, and the AXI ports take half of
+the 10 ns period against ``clk``. The sign-off drives every input with a BUFx4_ASAP7_75t_R
+and loads every output with 4 fF.
+
+Resets
+======
+
+The three resets are active low and asynchronous at the pins. ``rst_n`` and ``axi_rst_n``
+are sampled by two-flop synchronizers, and every register of the core and AXI domains is
+reset synchronously, so ``clk`` must run while they are asserted. ``trst_n`` resets the TAP
+asynchronously. The paths below are read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path in the block
+     - minimum low
+     - timing
+   * - ``rst_n``
+     - two flops on clk, then a register that stretches the reset to at least three cycles
+     - 4 clk cycles
+     - the core's reset falls at the third clk edge after ``rst_n`` falls, lasts at least
+       three cycles, and ends within 6 clk cycles after ``rst_n`` rises
+   * - ``axi_rst_n``
+     - two flops on axi_clk, held after a joint reset until the divider runs at half rate
+     - 4 axi_clk cycles
+     - the register file's reset falls at the second axi_clk edge after ``axi_rst_n`` falls
+   * - ``trst_n``
+     - TAP: asynchronous assertion and release through two flops on tck. BIST side: two
+       flops on clk
+     - 4 clk cycles, so that the BIST side sees it
+     - the TAP is in Test-Logic-Reset at once and leaves reset at the second tck edge after
+       ``trst_n`` rises
+
+At power-up ``rst_n`` and ``axi_rst_n`` must be asserted together for at least 16 core cycles
+with ``clk`` running. The divider's phase flop has no reset of its own. While both resets are
+asserted it is held high, so ``axi_clk`` runs at the core rate, the AXI domain takes its
+reset, and the divider leaves the joint reset at a known phase. The two may then be released
+in either order. The bench asserts all three resets for 20 core cycles and releases
+``trst_n`` after two TCK edges. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - aborts the batch and clears the partitions, stations, loader and BIST. ``s_ready`` and
+       ``m_valid`` stay low. AXI stays up with ``STATUS.core_reset`` set, and writes to
+       ``TABLE_Z`` and ``BIST_CTRL`` complete with SLVERR and no effect.
+   * - ``axi_rst_n``
+     - clears the register file, including the table's grid index. AXI ready outputs are low.
+       A running batch finishes with its copied configuration, and a new batch's first beat
+       waits until the AXI domain is out of reset.
+   * - ``trst_n``
+     - returns the TAP to Test-Logic-Reset with IDCODE selected and never starts BIST. The
+       core and a running BIST are left alone.
+
+Power
+=====
+
+The block takes both rails from bumps at a 50 um pitch over the whole die, placed by
+``flow/top_power_grid.tcl`` (commit 1a27344). Each rail's bumps stand on a grid centred on
+the die, and the VSS grid is shifted by half a pitch in x and y. The block draws no bump pads
+and no V9 cuts, and the chip places them over the M9 straps of each net. Sign-off feeds each
+bump at three points on every M9 strap of its net within its 16 um pad
+(``signoff/efa_top.power.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres x (um)
+     - bump centres y (um)
+     - bumps
+   * - VDD
+     - 12.344 + 50 k, k = 0 to 16 (to 812.344)
+     - 15.805 + 50 j, j = 0 to 5 (to 265.805)
+     - 102
+   * - VSS
+     - 37.344 + 50 k, k = 0 to 15 (to 787.344)
+     - 40.805 + 50 j, j = 0 to 4 (to 240.805)
+     - 80
+
+M9 straps run north and south and M8 straps east and west, 1.6 um wide with VDD and VSS
+alternating and each net every 5.2 um. M8 and M9 carry power only. Below them, M7 straps
+(0.544 um, each net every 10.8 um) reach the partitions' M6 supply pins, and M5 straps every
+2.7 um feed the cell rails of the spine.
+
+The load is the bench's power-virus workload, simulated on the final netlists for its
+activity (the top's on its netlist of commit 55d7a30, before the ECO stage), with each SRAM
+set to 3 mW. Power is taken at TT (0.7 V), and we give drops as a
+share of 0.7 V. The current per rail is the power over 0.7 V. Every power, current and drop
+figure in this section is an estimate (see `Estimates`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current per rail
+     - mean current per bump (VDD, VSS)
+   * - 1x (commit 1a27344)
+     - 481.9 mW (the top's own cells 11.5 mW, eight partitions at 58.8 mW of commit 0cb60ba)
+     - 688 mA
+     - 6.7 mA, 8.6 mA
+   * - 1.25x
+     - 602.4 mW
+     - 861 mA
+     - 8.4 mA, 10.8 mA
+
+The project's IR script (``make check-ir``) gives the static drop at 1.25 times that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - VDD
+     - VSS
+     - share of the 3%
+   * - partition, from its M6 pins
+     - commit 0cb60ba
+     - 2.100 mV (0.300%)
+     - 2.521 mV (0.360%)
+     - 0.40%
+   * - top, from the bumps to the partition pins
+     - commit 1a27344
+     - 4.845 mV (0.692%)
+     - 6.526 mV (0.932%)
+     - 2.60%
+   * - both levels
+     - 
+     - 0.992%
+     - 1.293%
+     - 3%
+
+The worst VSS tiles lie at the far column's supply pins near the east edge, and the worst VDD
+tiles at the clock buffers of the host's register tap in the spine. Maps and hot-spot lists
+are in ``doc/ir_drop.rst``. The sign-off command's own IR check of the top (0.355% VDD, 0.372%
+VSS at 1x, commit 1a27344) counts only the top's own 7.7 mW, with no power for the
+partitions. The chip's own grid and package drop come on top of these figures.
+
+Routing layers
+==============
+
+- M1 carries cell pins and rails only, at both levels.
+- The partition routes signals on M2 to M6, with its signal pins on M5 along the edge that
+  faces the spine and its supply pins on M6. It uses nothing above M6.
+- The top routes signals on M2 to M7. Its pins are on M7 and M6 as listed, and its clock
+  trunk runs on M6 and M7. M7 also carries supply straps over the partitions.
+- M8 and M9 carry the power mesh only.
+
+Every signal layer, M1 to M7, is closed over the whole block, so the chip routes no wires
+across it. M8 and M9 carry the block's own supply straps.
+
+Scan
+====
+
+The block has 136 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 119 are
+the partitions' own, 15 for each partition, wired from their pins straight to the partition,
+and chains 120 to 135 hold the top's flops. The lengths were traced on the final netlists of
+commit 1a27344 (partition 0cb60ba) by ``scripts/scan_chains.py``. Nine chains invert, so
+that a flush of zeros leaves a one at their ``scan_out``. There are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops in each
+     - inverting
+   * - 15 p to 15 p + 13 of partition p
+     - 428
+     - no
+   * - 15 p + 14 of partition p (14, 29, ... 119)
+     - 415
+     - yes
+   * - 120 to 134
+     - 378
+     - no
+   * - 135
+     - 371
+     - yes
+
+That is 57,297 flops, and the longest chain holds 428 against the limit of 500. The scan
+shift simulation flushed every chain on the final netlists of commit 1a27344.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition (chains)
+     - edge
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0 (0 to 14)
+     - south
+     - 155.088 to 160.464
+     - 161.808 to 167.184
+   * - 1 (15 to 29)
+     - north
+     - 11.984 to 17.360
+     - 198.416 to 203.792
+   * - 2 and 3 (30 to 59)
+     - south and north
+     - 218.128 to 223.504
+     - 404.560 to 409.936
+   * - 4 and 5 (60 to 89)
+     - south and north
+     - 424.336 to 429.712
+     - 610.704 to 616.080
+   * - 6 and 7 (90 to 119)
+     - south and north
+     - 630.480 to 635.856
+     - 816.912 to 822.288
+
+Shift runs at 100 MHz (10 ns) with ``scan_en`` and ``test_mode`` both high. ``test_mode``
+holds every clock gate open, the partitions' datapath gates and the AXI divider's gate
+included, so the AXI registers shift on ``clk``. Both inputs are low in functional use. In
+the shift mode of commit 1a27344 setup has +370.1 ps at SS and hold +3.9 ps at FF. Capture
+(``scan_en`` low, ``test_mode`` high) is not a mode of the sign-off and is not timed, and the
+equivalence checks compare the netlists only with ``scan_en`` low.
+
+BIST and TAP
+============
+
+The TAP has the IEEE 1149.1 state machine and a 4-bit instruction register that captures
+0001. It has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided, and
+every code not listed selects BYPASS. TDO and ``tdo_en`` change on the falling edge of TCK,
+and ``tdo_en`` is high in Shift-IR and Shift-DR, for the chip's TDO pad enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0001
+     - IDCODE, selected after Test-Logic-Reset
+     - 32 bits, 0x1EFA7001 (version 1, part number 0xEFA7, manufacturer code 0)
+   * - 1000
+     - MBIST_CTRL
+     - 1 bit, captures 0. Update-DR with 1 starts BIST
+   * - 1001
+     - MBIST_STATUS
+     - 12 bits captured in Capture-DR: [0] busy, [1] done (the sticky ``STATUS.bist_done``),
+       [2] fail (any of the 64 fail bits of the last run), [3] refused (the sticky
+       ``STATUS.bist_refused``), [11:4] one bit for each partition (OR of its eight banks)
+   * - 1111 and every other code
+     - BYPASS
+     - 1 bit, captures 0
+
+BIST runs March C- on all 64 SRAMs at once, with a solid and then a checkerboard background,
+in about 5,200 core cycles (4.9 us). It runs only with no batch open and every partition idle,
+and ``s_ready`` is low meanwhile. It overwrites the correction table and clears
+``STATUS.table_valid``, so the host loads the table again afterwards. The outcome of each
+request that meets a batch, a table write or a reset is given in the interface notes.
+
+From AXI4-Lite:
+
+1. Clear ``bist_done`` and ``bist_refused`` by writing 0x50 to ``STATUS_CLEAR`` (0x014).
+2. Write 1 to ``BIST_CTRL`` (0x030). The write returns SLVERR, and sets ``bist_refused``, if
+   a batch is open or the core is in reset.
+3. Poll ``STATUS`` (0x010) until ``bist_done`` (bit 4) is set and ``bist_busy`` (bit 3) is
+   low.
+4. Read ``BIST_FAIL_LO`` (0x034) for partitions 0 to 3 and ``BIST_FAIL_HI`` (0x038) for
+   partitions 4 to 7. Bank b of partition p is bit 8 p + b of the pair.
+
+From the TAP:
+
+1. Shift 1000 into the instruction register, then shift a 1 through the data register and
+   pass Update-DR.
+2. Shift 1001 into the instruction register and read the 12 status bits, least significant
+   first, until busy has risen and fallen again. ``done`` and ``refused`` are sticky, and only
+   an AXI write or reset clears them, so a test without AXI watches ``busy``. Where
+   ``refused`` rises instead, a batch was open.
+3. Bits 11 to 4 give the failing partitions. The bank of a failure is read over AXI.
+
+A TAP start during a batch is refused and flagged, and one during a core reset is lost
+without a flag. On the final netlists of commit 1a27344 the BIST runs pass in the sign-off's
+gate-level simulation, and the BIST and both TAP runs pass in the project's four-state
+netlist simulations.
+
+Estimates
+=========
+
+The SRAM macro has a typical timing view only, and its power is an estimate. These figures
+rest on it and are estimates:
+
+- Paths that start or end at an SRAM are timed at SS and FF from the typical view with 10%
+  derates each way. They lie inside the partition. No port path of ``efa_top`` passes an
+  SRAM, so the port budgets and clock figures above do not rest on them.
+- The SRAMs take 192 mW of the 481.9 mW load (8 x 3 mW in each partition, commit 1a27344).
+  In the partition's sign-off (commit 0cb60ba) the Liberty gives 24.5 mW of its 58.9 mW to
+  the SRAMs.
+- Every IR drop, rail current and bump current under `Power`_ follows from that load.
+- BIST on the SRAMs was simulated against the project's own model of the macro.
+
+Sign-off state
+==============
+
+The partition's whole sign-off passes (``SIGNOFF PASS``, commit 0cb60ba), with a worst setup
+slack of +18.5 ps at SS and a worst hold slack of +5.6 ps at FF over its modes, 0.215% of IR
+drop at 1x (limit 0.32%) and 58.9 mW at TT.
+
+The top's whole run (commit 1a27344) ends in ``SIGNOFF FAIL``, with 25 checks passed. These
+pass: the bench, coverage, mutants and the gate-level runs, equivalence with the RTL,
+clock-domain crossings, placement, the grid, routing with 0 violations, the power and IR
+checks, DRC on 482 of the die's 2,407 windows drawn by the command, LVS (metal traced to
+the cells' pins, since the kit has no LVS deck), the constraints and the throughput goal of
+8.50 G pairs/s. Hold has +3.9 ps at FF. These stay open (``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure, commit 1a27344
+   * - top setup
+     - -15.2 ps at SS in func and bist, 6 of 13,407 endpoints, ``s_data`` into
+       ``u_stream_in``
+   * - flat timing across both levels
+     - setup -25.4 ps at SS in func and bist (TNS -135.9 ps) on the same paths, hold
+       +4.0 ps at FF, shift met
+   * - port register skew
+     - 48.4 ps at FF against 47.05 ps at 1 of 534 port registers (a station's result
+       register inside the top)
+   * - slew
+     - 5 pins over 320 ps at SS (worst 389 ps), 2 at TT, 1 at FF, on long nets in the spine
+   * - partition clock tree share
+     - 266.1 ps against its planned 260 ps, with the array inside 600 ps (596.7 ps)
+
+Only the first two reach the ports. With the database of commit 1a27344 the failing
+``s_data`` inputs close at SS with at most 409.8 ps outside by the sign-off's timing and
+399.6 ps by the flat timing, against the budget of 425 ps.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views for chip integration from the final databases of both
+levels:
+
+- the merged GDS of the top with its eight partitions
+- the LEF abstract of ``efa_top``
+- Liberty models of ``efa_top`` at SS, TT and FF
+- the netlists of ``efa_top`` and ``efa_part``
+- SPEF for each corner
+- a hand-off SDC for each mode (func, shift and bist) and each corner
+
+The hand-off SDC is plain SDC and sources nothing. Where the block's own constraints count a
+budget from the register nearest the mean clock arrival, the hand-off file counts it from a
+virtual clock (``clk_outside``, ``axi_clk_outside``, ``tck_outside``) whose early and late
+source latency is that register's arrival at the file's corner, so each corner has its own
+file. Applied to the final netlist and SPEF it reproduces the sign-off slack of each mode
+within a few ps, as ``runs/efa_top_handoff_1.rst`` shows for commit 1a27344. The top's LEF
+keeps M1 to M7 closed over the block and gives the M8 and M9 straps of ``VDD`` and ``VSS`` as
+supply pins, so that bumps can be placed from it. The Liberty models come from the timer's
+model writer, which leaves out exceptions given with ``-through`` or ``-to``, so they may be
+tighter than the block. They are written with the test inputs free, so ``scan_en`` and
+``test_mode`` carry no timing checks in them.
