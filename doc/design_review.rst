@@ -235,3 +235,38 @@ Found during the work
      - low
      - The busy bit leaves for the TAP from a flop of its own.
      - crossings check of the top's sign-off
+
+Surviving mutants
+=================
+
+The partition's mutant check, on the RTL of commit e20de45 with the partition testbench
+(``tb/part/efa_part_tb.sv``) added, catches 30 of 30 mutants and 18 of 20 control mutants.
+The two survivors below change an output only after an input that the specification's
+Operations section excludes, so they are equivalent in context and get no test of their own.
+A release counts the top's testbench alone, which catches 17 of the 20 control mutants. The
+18th, a ``busy`` that ignores the port register's operation, shows only in the ``busy`` run of
+the partition testbench, since the top reads ``busy`` only while its loader or BIST waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - #
+     - mutant
+     - effect
+     - why no specified input shows it
+   * - 98
+     - ``clear`` stuck at 0 in the update of the accumulators (``efa_accumulator.sv``,
+       line 37)
+     - A pair of slot 1 that reaches the accumulate stage in the same cycle as a clear is
+       added to one force component, which should be cleared.
+     - A clear meets a pair only when a start follows a ``j`` within N_I cycles or a reset
+       pulse is one cycle long. The top sends neither, and a reset of two cycles or more
+       clears the sum again in its second cycle.
+   * - 101
+     - ``reset`` stuck at 0 for the BIST clear's stage valid bits (``efa_part_control.sv``,
+       line 109)
+     - A BIST clear in flight when a reset begins is still in flight after it, so ``busy``
+       rises for a cycle and the fail bits are cleared once more.
+     - The valid bits are three stages deep, and a reset of three cycles or more flushes
+       them. Every partition reset lasts at least three cycles.

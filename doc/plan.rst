@@ -223,6 +223,11 @@ reach the SRAMs (table write, BIST write and read) are taken in the same stage a
 address, so they never meet a pair at a bank. A start clears the accumulators in the
 accumulate stage, behind the drains of the previous batch.
 
+A core reset reaches every partition as a pulse of at least three cycles on its ``rst_n``,
+because the top holds its own core reset low for at least three cycles and the spine
+stations pass it on through one register each. The partition is specified only for such
+pulses.
+
 Pipeline
 --------
 

@@ -49,6 +49,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# PARTITION BENCH
+# The top reads busy only while its loader or BIST waits for an idle array, and never drains a
+# partition right after a start, so these two cases are checked at the partition's own ports.
+[[extra_bench]]
+top = "efa_part_tb"
+files = ["tb/part/efa_part_tb.sv"]
+plusargs = ["+test=busy", "+test=start_clear"]
+
 # REGISTER NAMES
 # The RTL reading names bit 20 of each of the three displacement registers by its flat index
 # (displacement_2[20], [48] and [76]), where synthesis keeps displacement_2[k][20], so the pairs
