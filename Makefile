@@ -126,7 +126,7 @@ $(PARTITION_VIEWS)/efa_part.lef $(PARTITION_VIEWS)/efa_part_slow.lib &: FORCE
 
 BUMPS := signoff/efa_top.power.toml
 TOP_LAYOUT_ENV = $(LAYOUT_ENV) PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) PARTITION_VIEWS=$(dir $(PARTITION_LIB))
-PARTITION_VIEWS_ALL = $(foreach corner,slow typical fast,$(dir $(PARTITION_LIB))efa_part_$(corner).lib)
+PARTITION_VIEWS_ALL = $(foreach corner,slow typical fast,$(dir $(PARTITION_LIB))efa_part_$(corner).lib) $(dir $(PARTITION_LIB))efa_part_slow.clock
 TOP_SCRIPTS := flow/top_settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk
 
 $(PLACEHOLDER)/views.stamp: $(PARTITION_DB) FORCE

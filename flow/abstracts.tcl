@@ -18,6 +18,29 @@ read_spef $views/$::env(TOP)_$corner.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# REGISTER CLOCK ARRIVAL
+# The view's clock tree path arcs carry no derate, and the top aims its own registers at the
+# partition's registers with its derates on. The mean late and early arrival at the partition's
+# registers, derated and extracted, from an ideal edge at the clock pin, goes beside the view.
+set late 0.0
+set early 0.0
+set registers 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr registers
+}
+if {!$registers} {
+    error "abstracts: no register on the clock"
+}
+set arrival [open $views/$::env(TOP)_$corner.clock w]
+puts $arrival [format "registers %d\nlate_mean %.2f\nearly_mean %.2f" $registers [expr {$late / $registers}] [expr {$early / $registers}]]
+close $arrival
+
 # HAND-OFF CONSTRAINTS
 # The port delays count from the mean clock arrival at this corner's registers; written out, they
 # carry that latency as numbers for the integration's own timing.

@@ -31,6 +31,19 @@ proc clock_tree_path {kind slew} {
     return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
 }
 
+# The partition's registers arrive, on average, this long after its clock pin: the mean late
+# arrival measured on the partition's extracted database from an ideal edge, plus the growth of
+# the view's clock tree path with the pin's slew. The view's own arcs carry no derate.
+proc partition_inside {slew} {
+    set file [open $::env(PARTITION_VIEWS)/efa_part_slow.clock]
+    set text [read $file]
+    close $file
+    if {![regexp {late_mean ([0-9.]+)} $text -> late_mean]} {
+        error "top clock tree: no late_mean in the partition's clock arrival file"
+    }
+    return [expr {$late_mean + 1.05 * ([clock_tree_path max $slew] - [clock_tree_path max 0.0])}]
+}
+
 # The registers below a clock buffer or gate, through buffers, inverters and clock gates.
 proc registers_below {inst} {
     set registers {}
