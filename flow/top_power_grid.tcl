@@ -28,9 +28,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+set strap_pitch 2.7
+set strap_offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+
+# The host units and the clock tap of their registers fill the spine under column 0, and their
+# leaf buffers gave the top's worst VDD drop at commit 1a27344 (4.8 mV at 1.25 times), much of it
+# in the two-cut stacks from M5 to M8 and in the rails. A second set of M5 straps halfway between
+# the first, there only, doubles the stacks and halves the rails' run to a strap. It takes M5
+# tracks alone, because the new stacks' pads on M6 stand on the M6 tracks under the M8 straps,
+# which the first set's pads already break every 2.7 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set host_west [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master && [[$inst getBBox] xMin] < $host_west} {
+        set host_west [[$inst getBBox] xMin]
+        set host_east [[$inst getBBox] xMax]
+    }
+}
+set host_offset [expr {$strap_offset + $strap_pitch / 2}]
+set host_first [expr {$host_offset + $strap_pitch * ceil((double($host_west) / $dbu - $host_offset) / $strap_pitch)}]
+set host_straps [expr {int((double($host_east) / $dbu - $host_first) / $strap_pitch) + 1}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $host_first \
+    -number_of_straps $host_straps
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Two rows of cuts keep each stack's pads on M6 and M7 to a few tracks of the spine's buses.
@@ -65,8 +88,6 @@ foreach net {VDD VSS} {
 # Each rail's bumps stand on a 50 um grid centred on the die, VSS half a pitch from VDD in x
 # and y. Sign-off feeds each bump at points on the M9 straps of its net under its 16 um pad, at
 # the middle and near both ends of the pad.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
@@ -83,8 +104,17 @@ proc bump_positions {width shift} {
     return $positions
 }
 set half_pad [expr {$bump_pad / 2}]
-set sources {}
+set bumps {}
 foreach net {VDD VSS} shift [list 0 [expr {$bump_pitch / 2}]] {
+    foreach x [bump_positions $die_width $shift] {
+        foreach y [bump_positions $die_height $shift] {
+            dict lappend bumps $net [list $x $y]
+        }
+    }
+}
+
+set sources {}
+foreach net {VDD VSS} {
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
@@ -94,13 +124,12 @@ foreach net {VDD VSS} shift [list 0 [expr {$bump_pitch / 2}]] {
         }
     }
     set points {}
-    foreach x [bump_positions $die_width $shift] {
-        foreach y [bump_positions $die_height $shift] {
-            foreach strap [lsort -real -unique $straps] {
-                if {abs($strap - $x) <= $half_pad} {
-                    foreach step {-0.75 0 0.75} {
-                        lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step * $half_pad}]]
-                    }
+    foreach bump [dict get $bumps $net] {
+        lassign $bump x y
+        foreach strap [lsort -real -unique $straps] {
+            if {abs($strap - $x) <= $half_pad} {
+                foreach step {-0.75 0 0.75} {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step * $half_pad}]]
                 }
             }
         }
