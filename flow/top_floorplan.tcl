@@ -122,7 +122,7 @@ place_along $clock_pins south [expr {$west_channel / 2 - $pin_step}] $pin_step $
 set host_pins [concat \
     [port_names s_valid] [port_names s_ready] [port_names s_last] [port_names s_data*] \
     [port_names m_valid] [port_names m_ready] [port_names m_last] [port_names m_data*] \
-    [port_names axi_*]]
+    [lsearch -all -inline -not [port_names axi_*] axi_rst_n]]
 set host_end [place_along $host_pins south [expr {$west_channel + 1.0}] $pin_step $vertical_pin_layer]
 lappend placed {*}$clock_pins {*}$host_pins
 

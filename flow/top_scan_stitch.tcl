@@ -41,6 +41,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
 }
 
+# CLOCK GROUPS
+# A chain that steps between flops behind different clock gates needs hold buffers at every
+# step, since the gated trees differ in depth: stitched by place alone, the result buffer's
+# 32 gated entries took 5,400 of them. Within its band a chain therefore takes the flops behind
+# each gate, and the free-running ones, as one run each, in the order of the band.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+                return [[$pin getInst] getName]
+            }
+        }
+    }
+    return free
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set runs {}
+    foreach flop [lindex $chains $chain] {
+        dict lappend runs [clock_group [lindex $flop 0]] $flop
+    }
+    lset chains $chain [concat {*}[dict values $runs]]
+}
+
 # TEST CLOCK RUN
 if {[llength $test_flops]} {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $test_flops {lindex $flop 1}]] / [llength $test_flops]}]
