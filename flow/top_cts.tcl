@@ -73,9 +73,12 @@ source flow/top_join_regions.tcl
 source flow/top_clock_procs.tcl
 
 # TRUNK
-# The clock rises from its pin up the west channel to the spine and runs east along the spine's
-# middle, with one trunk buffer under each column. Each trunk buffer feeds the next, the tap of
-# its column's two partitions, and the local taps of its column's own registers and clock gates.
+# The clock rises from its pin up the west channel to the spine, runs east along the spine's
+# middle to the middle of the array, and there splits into a branch for each half of the array
+# and a leaf for each column. Every column is reached through the same buffers and about the same
+# length of wire, so the columns stay in line at every corner. A trunk with a buffer under each
+# column and pads ahead of the nearer ones was lined up at SS only: at FF its far column came
+# 60 ps after the first, since pads speed up with the corner and wire does not.
 proc place_buffer {name master x y input_net} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     set x [expr {round($x * $::dbu)}]
@@ -89,47 +92,60 @@ proc place_buffer {name master x y input_net} {
     return $output
 }
 
+if {$partition_columns != 4} {
+    error "top clock tree: the trunk is laid out for four columns, not $partition_columns"
+}
 set spine_middle [expr {($spine_south + $spine_north) / 2.0 / $dbu}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set west_x [expr {$channel_width / 2.0}]
-
-set trunk [place_buffer clk_trunk_root $trunk_buffer $pin_x 1.0 $clock_net]
-set trunk [place_buffer clk_trunk_west $trunk_buffer $west_x [expr {$spine_middle - 2.0}] $trunk]
-set west_net $trunk
 set column_x {}
 for {set column 0} {$column < $partition_columns} {incr column} {
     set pin [lindex [dict get $partition_pins $column] 0]
-    set x [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}]
-    dict set column_x $column $x
-    set trunk [place_buffer clk_trunk_$column $trunk_buffer $x $spine_middle $trunk]
-    dict set trunk_nets $column $trunk
+    dict set column_x $column [expr {[lindex [$pin getAvgXY] 1] / double($dbu)}]
+}
+set array_middle [expr {([dict get $column_x 1] + [dict get $column_x 2]) / 2.0}]
+
+set trunk [place_buffer clk_trunk_root $trunk_buffer $pin_x 1.0 $clock_net]
+set trunk [place_buffer clk_trunk_west $trunk_buffer $west_x [expr {$spine_middle - 2.0}] $trunk]
+set trunk [place_buffer clk_trunk_east $trunk_buffer [expr {($west_x + $array_middle) / 2.0}] $spine_middle $trunk]
+set trunk [place_buffer clk_trunk_middle $trunk_buffer $array_middle $spine_middle $trunk]
+foreach half {0 1} {
+    set west_column [expr {2 * $half}]
+    set east_column [expr {$west_column + 1}]
+    set x [expr {([dict get $column_x $west_column] + [dict get $column_x $east_column]) / 2.0}]
+    set branch [place_buffer clk_trunk_half_$half $trunk_buffer $x [expr {$spine_middle + 1.08}] $trunk]
+    dict set half_nets $half $branch
+    foreach column [list $west_column $east_column] {
+        dict set trunk_nets $column [place_buffer clk_trunk_$column $trunk_buffer [dict get $column_x $column] $spine_middle $branch]
+    }
 }
 
 # TAPS
-# The partition tap stands between the column's two clock pins. The local taps sit beside the
-# trunk buffer: one for the registers, one for the clock gates, since the registers behind a gate
-# arrive later than those beside it, and one for the AXI clock's gate, whose tree is the deepest.
-# The host's local taps are fed ahead of the first trunk buffer, so that pads can line all three
-# up with the partitions.
-# The far column sets the array's insertion delay, so its partitions hang on the last trunk buffer
-# itself, one buffer sooner than the rest.
-set far_column [expr {$partition_columns - 1}]
+# Each column's leaf drives its two partitions' clock pins and the local taps beside it: one for
+# the column's own registers, one for its clock gates, since the registers behind a gate arrive
+# later than those beside it, and one for the AXI clock's gate, whose tree is the deepest. Pads
+# ahead of a local tap bring its registers in line with the partitions' registers, which arrive
+# a partition's tree after the pins. The trees behind the result buffer's 31 clock gates reach
+# registers spread over the whole buffer and came 50 ps after the partitions' registers, so the
+# host's gate taps take the clock one buffer and 100 um of wire ahead of the leaf, from the
+# branch that feeds it. Fed from further up the trunk instead, with pads to make up, they ran
+# 80 ps ahead of the leaf's registers at FF, since pads speed up with the corner and the trunk's
+# wire does not.
 for {set column 0} {$column < $partition_columns} {incr column} {
     set x [dict get $column_x $column]
-    set trunk [dict get $trunk_nets $column]
-    set tap $trunk
-    if {$column != $far_column} {
-        set tap [place_buffer clk_partition_tap_$column $trunk_buffer $x [expr {$spine_middle + 1.0}] $trunk]
-    }
+    set leaf [dict get $trunk_nets $column]
     foreach pin [dict get $partition_pins $column] {
-        $pin connect $tap
+        $pin connect $leaf
     }
     set offset 3.0
-    set feed [expr {$column ? $trunk : $west_net}]
     foreach kind {registers gates divider} {
         if {![dict exists $local_sinks "$column $kind"]} {
             continue
+        }
+        set feed $leaf
+        if {$column == 0 && $kind ne "registers"} {
+            set feed [dict get $half_nets 0]
         }
         set tap [place_buffer clk_local_${kind}_$column $trunk_buffer [expr {$x + $offset}] $spine_middle $feed]
         foreach pin [dict get $local_sinks "$column $kind"] {
@@ -150,10 +166,9 @@ foreach inst [$block getInsts] {
 }
 
 # The trunk's long wires are routed at twice the width and spacing, which halves their resistance.
-# Pads added below feed the partition taps and take the same rule.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach net [$block getNets] {
-    if {[string match clk_trunk_* [$net getName]] || [string match clk_partition_tap_* [$net getName]]} {
+    if {[string match clk_trunk_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -169,8 +184,8 @@ proc route_estimates {} {
 }
 
 # DELAY PADS
-# A pad is a buffer put in front of a tap. Taps nearer the clock pin get pads until their sinks
-# arrive with those of the farthest column. pad_ahead inserts one between the tap and its feed.
+# A pad is a buffer put in front of a local tap or a clock gate, until its registers arrive with
+# the partitions' registers. pad_ahead inserts one between the tap and its feed.
 set pad_count {}
 proc pad_ahead {tap {pin A}} {
     set input [$tap findITerm $pin]
@@ -185,37 +200,58 @@ proc pad_ahead {tap {pin A}} {
     $input disconnect
     set output [place_buffer $name $::pad_buffer [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $feed]
     $input connect $output
-    if {[string match clk_partition_tap_* [$tap getName]] || [string match clk_trunk_* [$tap getName]]} {
-        assign_ndr -ndr clock_trunk -net [$output getName]
-    }
 }
 
 # pad_to adds pads ahead of a tap or gate until the mean arrival at its registers comes within
-# half a pad of the target. Each round adds as many whole pads as fit in the gap, since every
-# estimate needs a new global route.
+# half a pad of the target. Each round adds the number of pads nearest to the gap, since every
+# estimate needs a new global route, and then measures what a pad added there. A round that
+# overshoots by more than half a pad takes its last pad out again.
+proc unpad {tap pin} {
+    set input [$tap findITerm $pin]
+    set output [$input getNet]
+    foreach driver [$output getITerms] {
+        if {[$driver isOutputSignal]} {
+            set pad [$driver getInst]
+        }
+    }
+    set feed [[$pad findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
 proc pad_to {tap pin registers target} {
-    while {[set gap [expr {$target - [arrival $registers]}]] > $::pad_delay / 2.0} {
-        set count [expr {max(1, int($gap / $::pad_delay))}]
+    set delay $::pad_delay
+    set before [arrival $registers]
+    set first 1
+    while {[set gap [expr {$target - $before}]] > $delay / 2.0} {
+        # The first pad behind a long wire takes up to twice the others' delay, so the first
+        # round leaves one pad out.
+        set count [expr {$first ? max(1, int($gap / $delay) - 1) : max(1, round($gap / $delay))}]
+        set first 0
         for {set index 0} {$index < $count} {incr index} {
             pad_ahead $tap $pin
         }
         route_estimates
+        set after [arrival $registers]
+        set delay [expr {max($::pad_delay / 2.0, ($after - $before) / $count)}]
+        if {$after - $target > $delay / 2.0} {
+            unpad $tap $pin
+            route_estimates
+            return
+        }
+        set before $after
     }
 }
 
 route_estimates
-set partition_arrival [arrival [dict get $partition_pins $far_column]]
-for {set column 0} {$column < $far_column} {incr column} {
-    set tap [$block findInst clk_partition_tap_$column]
-    pad_to $tap A [dict get $partition_pins $column] $partition_arrival
-}
 foreach column [dict keys $partition_pins] {
     puts [format "partition clock pins, column %d: %.1f ps" $column [arrival [dict get $partition_pins $column]]]
 }
 
 # LOCAL TREES
 # The tree builder buffers only the local nets, the nets behind the clock gates and the test
-# clock; the trunk and the partition taps stay as placed.
+# clock; the trunk and the partitions' pins stay as placed.
 set tree_nets $local_nets
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -235,28 +271,53 @@ foreach pin [$test_clock_net getITerms] {
     }
 }
 set tree_net_names [lmap net $tree_nets {$net getName}]
-# The local trees keep the same number of levels through the clock gates as beside them.
+
+# Each result buffer entry's registers are spread over the whole buffer, and placement left some
+# of their clock gates at its edge, 60 um from the middle of their registers. A gate moves to the
+# middle of the registers that it drives before its tree is built.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+    if {![llength $sinks]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $sinks {
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    $inst setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+}
+join_regions
+detailed_placement
+
+# The local trees keep the same number of levels through the clock gates as beside them. Sink
+# clusters may span 100 um, so that the trees behind the result buffer's gates, whose registers
+# are spread over it, need no more levels than a partition's tree.
 clock_tree_synthesis -clk_nets $tree_net_names -root_buf $local_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -balance_levels
+    -max_skew $clock_max_skew -balance_levels -sink_clustering_max_diameter 100
 join_regions
 detailed_placement
 
 # PARTITION INSERTION
-# The top's registers are aimed at the middle of the partition's earliest and latest clock tree
-# path, from its timing view, after the far column's partition pins.
+# The top's registers are aimed at the mean late arrival of the partitions' registers: the mean
+# of the partition pins plus the partition's own mean, measured on its extracted database.
 route_estimates
-set pin [lindex [dict get $partition_pins $far_column] 0]
-set pin_slew [get_property [get_pins [$pin getName]] slew_max_rise]
-set inside [expr {([clock_tree_path min $pin_slew] + [clock_tree_path max $pin_slew]) / 2.0}]
-set target [expr {[arrival [dict get $partition_pins $far_column]] + $inside}]
+set all_partition_pins [concat {*}[dict values $partition_pins]]
+set pin_slew [get_property [get_pins [[lindex $all_partition_pins 0] getName]] slew_max_rise]
+set inside [partition_inside $pin_slew]
+set target [expr {[arrival $all_partition_pins] + $inside}]
 puts [format "partition registers: pin slew %.1f ps, %.1f ps inside, aimed at %.1f ps" $pin_slew $inside $target]
 
 # LOCAL PADS
-# The gated trees differ in depth, so the registers behind the earlier clock gates get pads at
-# their gate's clock input until they arrive with those behind the latest gate. The partition
-# taps then get pads until the partitions' registers reach the same time, and every local tap
-# after them. The far column is never padded, since it sets the array's insertion delay, and the
-# AXI registers behind the divider's gate may arrive later, within their own limit.
+# The gates' common tap takes the pads that bring the latest gate's registers to the target, and
+# the gated trees, which differ in depth, then take their own at each gate's clock input. The
+# other local taps follow. The AXI registers behind the divider's gate may arrive later, within
+# their own limit.
 
 proc show_arrival {label registers} {
     set arrivals [lsort -real [lmap pin $registers {get_property [get_pins [$pin getName]] arrival_max_rise}]]
@@ -278,14 +339,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "registers aimed at %.1f ps" $target]
+dict for {column kinds} $local_taps {
+    if {[dict exists $kinds gates]} {
+        set latest {}
+        set latest_arrival -1e9
+        dict for {gate registers} $gates {
+            if {![string match *u_clock_divider* [$gate getName]] && [arrival $registers] > $latest_arrival} {
+                set latest $registers
+                set latest_arrival [arrival $registers]
+            }
+        }
+        pad_to [dict get $kinds gates] A $latest $target
+    }
+}
 dict for {gate registers} $gates {
     pad_to $gate CLK $registers $target
-}
-foreach column [dict keys $partition_pins] {
-    if {$column != $far_column} {
-        pad_to [$block findInst clk_partition_tap_$column] A [dict get $partition_pins $column] [expr {$target - $inside}]
-    }
-    puts [format "partition clock pins, column %d: %.1f ps" $column [arrival [dict get $partition_pins $column]]]
 }
 dict for {column kinds} $local_taps {
     dict for {kind tap} $kinds {

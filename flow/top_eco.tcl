@@ -30,22 +30,20 @@ report_worst_slack -min -digits 1
 
 # CLOCK PADS
 # The tree stage lines the taps up on global routes. On the routed wires the registers of some
-# taps came out a pad later than the far column's partitions (the host's own registers at 611 ps
+# taps came out a pad later than the partitions' registers (the host's own registers at 611 ps
 # against 594), so a tap whose registers arrive more than half a pad after the target loses the
-# pad next to it. The far column's partitions set the target as in the tree stage.
+# pad next to it. The target is the partitions' mean register arrival, as in the tree stage.
 set block [ord::get_db_block]
 set partition_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
-        regexp {gen_part\\?\[([0-9]+)\\?\]} [$inst getName] -> index
-        dict lappend partition_pins [expr {$index / 2}] [$inst findITerm clk]
+        lappend partition_pins [$inst findITerm clk]
     }
 }
-set far_pins [dict get $partition_pins [expr {$partition_columns - 1}]]
-set pin_slew [get_property [get_pins [[lindex $far_pins 0] getName]] slew_max_rise]
-set inside [expr {([clock_tree_path min $pin_slew] + [clock_tree_path max $pin_slew]) / 2.0}]
-set target [expr {[arrival $far_pins] + $inside}]
-puts [format "registers aimed at %.1f ps (far partition pins %.1f ps, %.1f ps inside)" $target [arrival $far_pins] $inside]
+set pin_slew [get_property [get_pins [[lindex $partition_pins 0] getName]] slew_max_rise]
+set inside [partition_inside $pin_slew]
+set target [expr {[arrival $partition_pins] + $inside}]
+puts [format "registers aimed at %.1f ps (partition pins %.1f ps, %.1f ps inside)" $target [arrival $partition_pins] $inside]
 
 proc pad_before {inst pin} {
     set net [[$inst findITerm $pin] getNet]
@@ -81,9 +79,6 @@ foreach inst [$block getInsts] {
         dict set taps $inst [list CLK [registers_below $inst] 0.0]
     }
 }
-for {set column 0} {$column < $partition_columns - 1} {incr column} {
-    dict set taps [$block findInst clk_partition_tap_$column] [list A [dict get $partition_pins $column] $inside]
-}
 set late_pads {}
 dict for {tap entry} $taps {
     lassign $entry pin registers offset
@@ -112,38 +107,46 @@ foreach pad $late_pads {
 puts "clock pads removed: [llength $late_pads]"
 
 # PORT BUFFERS
-# The placement stage buffers the inputs that meet gates. An input that meets a register's
-# asynchronous set or reset (trst_n meets the TAP's) gets its buffer here, placed at the pin and
-# moved into the nearest region.
+# Every port that switches meets a buffer. The placement stage plants one at the top of each
+# host port's climb and buffers the inputs that meet gates, and repair buffers most other long
+# port nets, but not all: partitions' scan outputs, the TAP's outputs and trst_n, which meets
+# the TAP's asynchronous reset, can reach this stage meeting a register or a partition's pin.
+# Each gets a buffer here, placed at its pin and moved into the nearest region. scan_en and
+# test_mode are held by case analysis in every mode.
 set port_buffer BUFx4_ASAP7_75t_R
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in {clk tck}} {
-        continue
-    }
-    set unbuffered 0
-    foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[$master isSequential] && [[$load getMTerm] getName] in {RESETN SETN}} {
-            incr unbuffered
+proc meets_buffers_only {net} {
+    foreach pin [$net getITerms] {
+        set master [[$pin getInst] getMaster]
+        if {[$master isBlock] || !([string match BUF* [$master getName]] || [string match TIE* [$master getName]])} {
+            return 0
         }
     }
-    if {!$unbuffered} {
+    return 1
+}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {clk tck scan_en test_mode}
+            || [meets_buffers_only $net]} {
         continue
     }
     set name [string map {[ _ ] {}} [$port getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "${name}_port_buffer"]
-    set buffered [odb::dbNet_create $block "${name}_buffered"]
-    foreach load [$net getITerms] {
-        $load disconnect
-        $load connect $buffered
+    set inner [odb::dbNet_create $block "${name}_buffered"]
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $inner
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    if {[$port getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    lappend changed_nets $net $buffered
+    lappend changed_nets $net $inner
     puts "port buffer added: [$port getName]"
 }
 global_connect
