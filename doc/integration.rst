@@ -50,7 +50,7 @@ Pins
 Signal pins are 0.032 x 0.070 um shapes on the die edge, placed by
 ``flow/top_floorplan.tcl``. On the south and north edges they sit on M7 at a step of 0.384 um
 (six M7 tracks), and on the west edge on M6 at a step of 0.70 to 0.77 um. Positions are pin
-centres in the final database of commit 1a27344. The bits of a bus follow in order, lowest
+centres in the final database of commit 7046325. The bits of a bus follow in order, lowest
 first, from west to east or from south to north.
 
 .. list-table::
@@ -59,18 +59,18 @@ first, from west to east or from south to north.
    * - pins
      - edge, layer
      - position (um)
-   * - ``clk``, ``rst_n``
+   * - ``clk``, ``rst_n``, ``axi_rst_n``
      - south, M7
-     - x = 4.624 and 5.008, in the west channel
+     - x = 4.624, 5.008 and 5.392, in the west channel
    * - ``s_valid``, ``s_ready``, ``s_last``, ``s_data``
      - south, M7
      - x = 10.960 to 60.880 (``s_data[0]`` at 12.112)
    * - ``m_valid``, ``m_ready``, ``m_last``, ``m_data``
      - south, M7
      - x = 61.264 to 111.184 (``m_data[0]`` at 62.416)
-   * - ``axi_*``, including ``axi_phase`` and ``axi_rst_n``, in name order
+   * - ``axi_*``, including ``axi_phase``, in name order
      - south, M7
-     - x = 111.568 to 152.656 (``axi_rst_n`` at 137.680)
+     - x = 111.568 to 152.272
    * - scan data of the partitions
      - south for even, north for odd partitions, M7
      - see `Scan`_
