@@ -11,6 +11,41 @@ partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the las
 in ``doc/ir``, and the maps of the grids below, rebuilt on that run's databases, are in
 ``doc/ir/estimate``.
 
+Final databases of commit 7046325
+=================================
+
+The flow run with the grid changes below, with the activity simulated on its own final
+netlists (100% of the top's pins annotated), gives at 1.25 times the load:
+
+.. list-table:: Worst drop per rail at 1.25x, commit 7046325 (1a27344 in brackets)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - partition
+     - 0.296% (0.300%)
+     - 0.280% (0.360%)
+     - 0.40%
+   * - top
+     - 0.507% (0.692%)
+     - 0.917% (0.932%)
+     - 2.60%
+   * - both levels
+     - 0.803% (0.992%)
+     - 1.197% (1.293%)
+     - 3%
+
+The partition's worst tiles moved with its placement: the short M5 straps stand over the tiles
+of commit 1a27344, while the new worst tiles (165, 115 and 90, 95) hold repair buffers and a
+leaf clock buffer elsewhere. At the top the spine under column 0 is cleared (its tiles no
+longer reach the worst five), the new worst VDD tile holds the trunk's middle buffer
+(415, 140, 3.552 mV), and the VSS pins of the far column's partitions stay the worst (6.421 and
+6.180 mV), since the east corner bumps were left out. Listing the tiles of this run against the
+rule and clearing them in turn is still open; the tables below are those of the trial on
+1a27344.
+
 Hot spots
 =========
 

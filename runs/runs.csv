@@ -15,3 +15,5 @@ top_route_1,8d4a59a,efa_top,whole sign-off,0.0041,0.0,0.0040,0,406,4080,"SIGNOFF
 efa_part_outline_1,0cb60ba,efa_part,whole sign-off,0.0185,0.0,0.0056,0,0,12302,"SIGNOFF PASS at the core sized for 8% growth: 52.78% utilization, die 196.2 x 123.7 um; own tree 266.1 ps against 260"
 top_route_2,55d7a30,efa_top,whole sign-off,0.0058,0.0,-0.0223,0,0,4331,"SIGNOFF FAIL: 0 router violations, DRC and LVS clean; hold -22.3 ps on 35 scan inputs into the partitions, 5 slew pins, trst_n port buffer; insertion 611.0 ps, skew 67.6 ps"
 top_route_3,1a27344,efa_top,whole sign-off,-0.0152,-0.0380,0.0039,0,0,4367,"SIGNOFF FAIL after the ECO stage: setup -15.2 ps on 6 stream inputs, port skew 48.4 ps at 1 register, 5 slew pins; insertion 596.7 ps, skew 51.8 ps, flat setup -25.4 ps"
+efa_part_grid_1,cfbfda2,efa_part,whole sign-off,0.0208,0.0,0.0062,0,0,12483,"SIGNOFF PASS on the hot-spot grid (seam M6 pair, M5 straps): 52.95% utilization, own tree 252.6 to 272.9 ps against 260, IR 1.25x VDD 0.296% VSS 0.280%"
+top_route_4,cfbfda2,efa_top,whole sign-off,0.0414,0.0,0.0068,0,0,3810,"SIGNOFF PASS on 7046325: balanced trunk, planted climb buffers, ECO port buffers; flat setup +9.3 ps, hold +6.4 ps; core insertion 604.8 ps against 600 (pending), skew 51.9 ps"
