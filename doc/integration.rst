@@ -471,39 +471,17 @@ rest on it and are estimates:
 Sign-off state
 ==============
 
-The partition's whole sign-off passes (``SIGNOFF PASS``, commit 0cb60ba), with a worst setup
-slack of +18.5 ps at SS and a worst hold slack of +5.6 ps at FF over its modes, 0.215% of IR
-drop at 1x (limit 0.32%) and 58.9 mW at TT.
+Both levels pass their whole sign-off runs (``SIGNOFF PASS``) on the databases of commit
+7046325, judged at commit cfbfda2. The partition has a worst setup slack of +20.8 ps at SS and
+a worst hold slack of +6.2 ps at FF over its modes. The top has +41.4 ps and +6.8 ps, with every
+port register within 26.2 ps of the mean arrival and no pin over the slew limit. The project's
+flat timing across both levels has +9.3 ps of setup at SS and +6.4 ps of hold at FF.
 
-The top's whole run (commit 1a27344) ends in ``SIGNOFF FAIL``, with 25 checks passed. These
-pass: the bench, coverage, mutants and the gate-level runs, equivalence with the RTL,
-clock-domain crossings, placement, the grid, routing with 0 violations, the power and IR
-checks, DRC on 482 of the die's 2,407 windows drawn by the command, LVS (metal traced to
-the cells' pins, since the kit has no LVS deck), the constraints and the throughput goal of
-8.50 G pairs/s. Hold has +3.9 ps at FF. These stay open (``signoff/pending``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure, commit 1a27344
-   * - top setup
-     - -15.2 ps at SS in func and bist, 6 of 13,407 endpoints, ``s_data`` into
-       ``u_stream_in``
-   * - flat timing across both levels
-     - setup -25.4 ps at SS in func and bist (TNS -135.9 ps) on the same paths, hold
-       +4.0 ps at FF, shift met
-   * - port register skew
-     - 48.4 ps at FF against 47.05 ps at 1 of 534 port registers (a station's result
-       register inside the top)
-   * - slew
-     - 5 pins over 320 ps at SS (worst 389 ps), 2 at TT, 1 at FF, on long nets in the spine
-   * - partition clock tree share
-     - 266.1 ps against its planned 260 ps, with the array inside 600 ps (596.7 ps)
-
-Only the first two reach the ports. With the database of commit 1a27344 the failing
-``s_data`` inputs close at SS with at most 409.8 ps outside by the sign-off's timing and
-399.6 ps by the flat timing, against the budget of 425 ps.
+One target stays open (``signoff/pending``). The core clock reaches the latest registers of
+partitions 0 and 1 at 604.8 ps against 600 ps. The trunk reaches the partitions' pins at 325 to
+337 ps, and the partition's own tree adds 252.6 to 272.9 ps. The block is therefore not signed
+off. The other figures in these notes that name commit 1a27344 will be taken again from the
+release run.
 
 Hand-off views
 ==============
