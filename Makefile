@@ -12,7 +12,7 @@ SIGNOFF = signoff run -j $(THREADS)
 MERGE_GDS = klayout -b -r flow/merge_gds.py
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power_grid place cts route eco finish abstracts picture ci ci-flow check-floorplan check-floorplan-bad equivalence early FORCE
+.PHONY: synth floorplan power_grid place cts route eco finish abstracts ci ci-flow check-floorplan check-floorplan-bad equivalence early FORCE
 .PHONY: check-top-floorplan check-top-floorplan-bad
 
 synth: $(BUILD)/$(LEVEL).v
@@ -197,12 +197,19 @@ build/efa_part/final.gds: FORCE
 	$(MAKE) LEVEL=efa_part finish
 endif
 
-# TOP LAYOUT PICTURE
-doc/efa_top_layout.png: build/efa_top/final.odb $(PARTITION_LEF) scripts/top_layout_image.tcl
-	PARTITION_LEF=$(PARTITION_LEF) DEF=build/efa_top/final.def IMAGE=build/efa_top/layout.png QT_QPA_PLATFORM=offscreen \
-		openroad -threads $(THREADS) -no_splash -exit scripts/top_layout_image.tcl > build/efa_top/layout_image.log 2>&1 \
-		|| { tail -30 build/efa_top/layout_image.log; exit 1; }
-	cp build/efa_top/layout.png $@
+# LAYOUT PICTURES
+# Drawn by KLayout from each level's merged GDS: partitions, SRAMs, logic, the spine and the
+# pins. The SRAM is an empty cell in the GDS, so its outline comes from its LEF.
+LAYOUT_VIEW = $(PYTHON_EXE) scripts/layout_view.py --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+.PHONY: pictures
+pictures: doc/efa_top_layout.png doc/efa_part_layout.png
+
+doc/efa_top_layout.png: build/efa_top/final.gds scripts/layout_view.py
+	$(LAYOUT_VIEW) --gds build/efa_top/final.gds --def build/efa_top/final.def --top efa_top --out $@
+
+doc/efa_part_layout.png: build/efa_part/final.gds scripts/layout_view.py
+	$(LAYOUT_VIEW) --gds build/efa_part/final.gds --def build/efa_part/final.def --top efa_part --out $@
 
 # TOP FLOORPLAN AND SCAN RULES
 check-top-floorplan:
@@ -216,13 +223,6 @@ check-top-floorplan-bad:
 	$(MAKE) LEVEL=efa_top place
 	DATABASE=build/efa_top/place.odb BAD_DATABASE=build/efa_top/bad_place.odb $(LAYOUT) tests/cases/bad_top_floorplan.tcl
 	DATABASE=build/efa_top/bad_place.odb $(LAYOUT) scripts/check_top_floorplan.tcl
-
-# LAYOUT PICTURE
-# doc/LEVEL_layout.png is drawn from the final DEF by this target.
-picture: $(BUILD)/final.odb
-	DEF=$(BUILD)/final.def WIDTH=520 PICTURE=doc/$(LEVEL)_layout.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
-		|| { tail -30 $(BUILD)/picture.log; exit 1; }
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equivalence: $(BUILD)/place.odb
