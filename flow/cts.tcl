@@ -14,11 +14,12 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 # CLOCK TREE
 # One tree from the clock pin feeds the free registers and the clock gate, and continues behind
-# the gate to the pipeline registers and the SRAMs, balanced against the free branch. Buffers and
-# the gate stay RVT. The skew bound is half the specification's 80 ps, the rest is left to
-# routing and repair.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# the gate to the pipeline registers and the SRAMs, balanced against the free branch. The buffers
+# are SLVT, as on the top's trunk: in RVT the latest register was 289 ps from the pin at this
+# stage, 216 ps in SLVT, and the array missed its 600 ps. The skew bound is half the
+# specification's 80 ps, the rest is left to routing and repair.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
@@ -64,7 +65,9 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root_buffer getMa
 set root_y [expr {[$core yMax] - 2 * $row_height}]
 $root_buffer setLocation $root_x $root_y
 
-set clock_gate_cell ICGx8DC_ASAP7_75t_R
+# The gate is SLVT like the buffers. With an RVT gate behind SLVT buffers, the free branch was
+# balanced at SS and came 23 ps late at FF, and its port registers missed hold there.
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
 set gate [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG*"]]]
 set gate_loads [clock_loads [[$gate findITerm GCLK] getNet]]
 set gate_buffer [[lindex $gate_loads 0] getInst]

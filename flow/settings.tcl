@@ -1,6 +1,7 @@
 # CELLS
 # Small cells are barred as in the kit's flow, to ease routing. Every flop must have a scan
-# twin, so DFFHQx4 and DFFLQx4 are barred. Flops, latches and clock gates stay RVT.
+# twin, so DFFHQx4 and DFFLQx4 are barred. Flops, latches and clock gates stay RVT, but for
+# the partition's clock gate, which the tree stage makes SLVT.
 # Synthesis leaves scan flops and clock gates to the swap and to the RTL.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL}
 set synthesis_dont_use [concat $dont_use {SDF* ICG*}]
