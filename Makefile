@@ -247,19 +247,33 @@ early:
 	$(SIGNOFF) signoff/efa_top.toml --early build/efa_top/efa_top.v
 
 # FULL SIGN-OFF
-# Both levels from this checkout to GDS and their hand-off views, the sign-off command on each
-# (the partition first, since the top's levels check reads the partition's run), then the
-# project's own checks. Every step runs; the target fails if any failed.
+# Both levels from this checkout to GDS and their views, the sign-off command on each (the
+# partition first, since the top's levels check reads the partition's run), then the project's
+# own checks. Work that needs only the partition runs beside the top's flow, and the top's checks
+# beside its sign-off run, in at most 15 threads. Each side writes a log to build/signoff_logs,
+# printed when it ends. Every step runs, and the target fails if any failed.
+SIGNOFF_LOGS := build/signoff_logs
+SIDE = { echo "start $$(date -u +%H:%M:%S)"; $(1); side=$$?; echo "end $$(date -u +%H:%M:%S) exit $$side"; exit $$side; } \
+	> $(SIGNOFF_LOGS)/$(2).log 2>&1
+SIDE_END = wait $$$(1) || status=1; echo "== $(1)"; cat $(SIGNOFF_LOGS)/$(1).log
+
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; date -u +"signoff start %F %T"; \
 	$(MAKE) LEVEL=efa_part finish abstracts || status=1; \
-	$(SIGNOFF) signoff/efa_part.toml --out build/signoff_part || status=1; \
+	( $(call SIDE,signoff run -j 4 signoff/efa_part.toml --out build/signoff_part,signoff_part) ) & signoff_part=$$!; \
+	( $(call SIDE,$(MAKE) -k --no-print-directory $(ACTIVITY_DIR)/efa_part.saif check-clock-arrival-part \
+		check-flat-timing-part scan-shift-efa_part reset-x-efa_part,part_checks) ) & part_checks=$$!; \
 	$(MAKE) LEVEL=efa_top finish abstracts || status=1; \
-	$(SIGNOFF) signoff/efa_top.toml --out build/signoff_top || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) netlist-sim || status=1; \
-	exit $$status
+	$(call SIDE_END,signoff_part); \
+	( $(call SIDE,signoff run -j 8 signoff/efa_top.toml --out build/signoff_top,signoff_top) ) & signoff_top=$$!; \
+	$(call SIDE_END,part_checks); \
+	( $(call SIDE,$(MAKE) --no-print-directory $(ACTIVITY_DIR)/efa_top.saif && $(MAKE) --no-print-directory check-ir,ir) ) & ir=$$!; \
+	( $(call SIDE,status=0; for check in check-flat-timing check-clock-arrival check-utilization \
+		scan-shift-efa_top reset-x-efa_top bist-tap-netlist; do \
+		$(MAKE) --no-print-directory $$check || status=1; done; test $$status = 0,top_checks) ) & top_checks=$$!; \
+	$(call SIDE_END,top_checks); $(call SIDE_END,ir); $(call SIDE_END,signoff_top); \
+	date -u +"signoff end %F %T"; exit $$status
 
 # CONTINUOUS INTEGRATION
 # CI

@@ -138,7 +138,8 @@ check-utilization-bad:
 # Power is taken at TT (0.7 V), the corner of the sign-off power check.
 IR_SUPPLY := 0.7
 IR_MAPS ?= doc/ir
-IR_SOURCE = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),+,)
+# The maps carry the commit, marked + if the tree has other changes than the maps themselves.
+IR_SOURCE = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- . ':!$(IR_MAPS)'),+,)
 
 $(ACTIVITY_DIR)/efa_part.saif: $(PART_NETLIST) scripts/ir_drop_activity.py
 	python3 scripts/ir_drop_activity.py --netlist $(PART_NETLIST) --build $(ACTIVITY_DIR)/efa_part \
