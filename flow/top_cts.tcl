@@ -17,6 +17,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK GATES
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG*_ASAP7_75t_R $master]} {
+        $inst swapMaster [$db findMaster [string map {_75t_R _75t_SL} $master]]
+    }
+}
+
 # PARTITION CLOCK PINS AND LOCAL SINKS
 # Every sink of the core clock is sorted by column: the partitions by their index, the top's own
 # registers and clock gates by the region that holds them.

@@ -155,12 +155,17 @@ foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS)/eco_before.spef
 }
 # Hold is repaired in the functional mode, which times the scan inputs that pass to the
-# partitions, and then with the test inputs free, which times the shift paths through the clock
-# gates. Slew is left to the routing stage: repair_design here, even without a margin, rebuffered
+# partitions, then with the test inputs free, which times the shift paths through the clock
+# gates, and then in scan shift, where the AXI ports count from the core registers' mean arrival
+# and the AXI registers arrive after it, behind the divider's gate. Slew is left to the routing stage: repair_design here, even without a margin, rebuffered
 # about 580 nets, and the 4,400 nets then to route again left 12,000 router violations.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10
 set ::env(EFA_MODE) flow
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10
+set ::env(EFA_MODE) shift
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10

@@ -41,14 +41,15 @@ set pin_step 0.384                    ;# six M7 tracks between pins on an edge
 
 # CLOCK
 # The trunk and the taps are SLVT BUFx12f. Pads that line the taps up are RVT BUFx4, about 30 ps
-# each at SS; the local trees below the taps use the partition's RVT clock buffers. At the top
+# each at SS; the local trees below the taps and the clock gates are SLVT, as in the partition,
+# whose registers otherwise arrived 60 ps before the top's gated ones. At the top
 # the hold margin is 5 ps, half the partition's: each ps of it cost hundreds of buffers in the
 # crowded host rows.
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set pad_buffer BUFx4_ASAP7_75t_R
 set pad_delay 35.0
-set local_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set local_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_estimate_layer M5
 
