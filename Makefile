@@ -261,12 +261,12 @@ SIDE_END = wait $$$(1) || status=1; echo "== $(1)"; cat $(SIGNOFF_LOGS)/$(1).log
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; date -u +"signoff start %F %T"; \
 	$(MAKE) LEVEL=efa_part finish abstracts || status=1; \
-	( $(call SIDE,signoff run -j 4 signoff/efa_part.toml --out build/signoff_part,signoff_part) ) & signoff_part=$$!; \
+	( $(call SIDE,signoff run -j 4 $(SIGNOFF_FLAGS) signoff/efa_part.toml --out build/signoff_part,signoff_part) ) & signoff_part=$$!; \
 	( $(call SIDE,$(MAKE) -k --no-print-directory $(ACTIVITY_DIR)/efa_part.saif check-clock-arrival-part \
 		check-flat-timing-part scan-shift-efa_part reset-x-efa_part,part_checks) ) & part_checks=$$!; \
 	$(MAKE) LEVEL=efa_top finish abstracts || status=1; \
 	$(call SIDE_END,signoff_part); \
-	( $(call SIDE,signoff run -j 8 signoff/efa_top.toml --out build/signoff_top,signoff_top) ) & signoff_top=$$!; \
+	( $(call SIDE,signoff run -j 8 $(SIGNOFF_FLAGS) signoff/efa_top.toml --out build/signoff_top,signoff_top) ) & signoff_top=$$!; \
 	$(call SIDE_END,part_checks); \
 	( $(call SIDE,$(MAKE) --no-print-directory $(ACTIVITY_DIR)/efa_top.saif && $(MAKE) --no-print-directory check-ir,ir) ) & ir=$$!; \
 	( $(call SIDE,status=0; for check in check-flat-timing check-clock-arrival check-utilization \
@@ -274,6 +274,14 @@ signoff:
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status = 0,top_checks) ) & top_checks=$$!; \
 	$(call SIDE_END,top_checks); $(call SIDE_END,ir); $(call SIDE_END,signoff_top); \
 	date -u +"signoff end %F %T"; exit $$status
+
+# RELEASE
+# The sign-off runs at the release bars (every check, nothing open, the top's bench alone), then
+# the hand-off views and the layout pictures of the same databases.
+.PHONY: release
+release:
+	@status=0; $(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff || status=1; $(MAKE) pictures || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 # CI
