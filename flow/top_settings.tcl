@@ -26,7 +26,8 @@ set macro_halo_y 0.54                 ;# two rows between the spine's cells and 
 set edge_margin 2.16
 
 # CELLS
-# As in the partition: flops, latches and clock gates stay RVT, and every flop needs a scan twin.
+# As in the partition: flops and latches stay RVT, and every flop needs a scan twin. The clock
+# gates are RVT until the tree stage makes them SLVT.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 20
