@@ -17,3 +17,7 @@ top_route_2,55d7a30,efa_top,whole sign-off,0.0058,0.0,-0.0223,0,0,4331,"SIGNOFF 
 top_route_3,1a27344,efa_top,whole sign-off,-0.0152,-0.0380,0.0039,0,0,4367,"SIGNOFF FAIL after the ECO stage: setup -15.2 ps on 6 stream inputs, port skew 48.4 ps at 1 register, 5 slew pins; insertion 596.7 ps, skew 51.8 ps, flat setup -25.4 ps"
 efa_part_grid_1,cfbfda2,efa_part,whole sign-off,0.0208,0.0,0.0062,0,0,12483,"SIGNOFF PASS on the hot-spot grid (seam M6 pair, M5 straps): 52.95% utilization, own tree 252.6 to 272.9 ps against 260, IR 1.25x VDD 0.296% VSS 0.280%"
 top_route_4,cfbfda2,efa_top,whole sign-off,0.0414,0.0,0.0068,0,0,3810,"SIGNOFF PASS on 7046325: balanced trunk, planted climb buffers, ECO port buffers; flat setup +9.3 ps, hold +6.4 ps; core insertion 604.8 ps against 600 (pending), skew 51.9 ps"
+efa_part_tree_1,918a978,efa_part,"sign-off slack, clocks, electrical",0.0243,0.0,0.0089,0,,12426,"SLVT clock buffers and gate: own tree 160.5 to 176.9 ps (was 252.6 to 272.9), skew 16.4 ps; an SLVT tree behind an RVT gate missed hold at FF by 2.6 ps in the flow"
+top_route_5,11a204d,efa_top,"sign-off slack, clocks, electrical",0.0812,0.0,0.0048,0,,3710,"SLVT local trees and clock gates, shift hold pass at the ECO: core insertion 517.5 ps (was 604.8), skew 56.2 ps, flat setup +17.5 ps, hold +8.9 ps"
+release_1,b7c3106,efa_part,whole sign-off at the release bars,0.0243,0.0,0.0089,0,0,12426,"release 1.0 from a clean checkout: SIGNOFF PASS, 29 checks; IR 1.25x VDD 0.351% VSS 0.326%; 52.71% utilization"
+release_1,b7c3106,efa_top,whole sign-off at the release bars,0.0812,0.0,0.0048,0,0,3710,"release 1.0 from a clean checkout: SIGNOFF PASS, 29 checks; own checks pass; make release 93 min"
