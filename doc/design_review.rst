@@ -60,12 +60,12 @@ First review
      - Core insertion delay of a 380 ps trunk and a 250 ps partition tree exceeds 600 ps.
      - high
      - Trunk at most 320 ps in SLVT BUFx12f; partition tree at most 260 ps.
-     - insertion-delay script (not built yet)
+     - clock arrival check (``make check-clock-arrival``)
    * - 7
      - A flop divider clocked at the partitions' arrival puts axi_clk 790 ps after the pin.
      - high
      - axi_clk from an ICG on the core tree.
-     - insertion-delay script (not built yet)
+     - clock arrival check (``make check-clock-arrival``)
    * - 8
      - Saturation is not visible at the ports, so a clipped force looks valid.
      - medium
@@ -235,6 +235,15 @@ Found during the work
      - low
      - The busy bit leaves for the TAP from a flop of its own.
      - crossings check of the top's sign-off
+   * - 32
+     - With RVT buffers and gates below the trunk, the partition's tree took 253 to 273 ps and
+       the core clock reached the latest partition registers at 604.8 ps (commit 7046325).
+       Found by the clock arrival check.
+     - high
+     - The partition's tree and the top's local trees use SLVT buffers and SLVT clock gates,
+       like the trunk. An SLVT tree behind an RVT gate was balanced at SS only, and its free
+       branch came 23 ps late at FF.
+     - clock arrival check, flat timing at SS and FF
 
 Surviving mutants
 =================

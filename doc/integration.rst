@@ -10,16 +10,15 @@ the register file, the table loader, the memory BIST and the TAP. The core clock
 Signal pins stand on the south and north edges on M7 and on the west edge on M6. Power
 comes from bumps over the whole outline onto the block's M9 straps.
 
-The block is not signed off. The partition passed its whole sign-off at commit 0cb60ba, and
-the top's last whole run, at commit 1a27344, leaves the items listed under
-`Sign-off state`_. We name the commit of the run behind each figure below, and we will update
-the figures of commit 1a27344 from the release run.
+Release 1.0 (commit b7c3106) is signed off at both levels. Both whole sign-off runs give
+``SIGNOFF PASS`` at the release bars from a clean checkout, and the project's own checks pass
+(`Sign-off state`_). Every figure below is from that run unless another commit is named.
 
 Outline
 =======
 
-Coordinates are in um from the die's lower left corner, from the final database of commit
-1a27344.
+Coordinates are in um from the die's lower left corner, from the final database of the
+release (the outline is unchanged since commit 1a27344).
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +49,8 @@ Pins
 Signal pins are 0.032 x 0.070 um shapes on the die edge, placed by
 ``flow/top_floorplan.tcl``. On the south and north edges they sit on M7 at a step of 0.384 um
 (six M7 tracks), and on the west edge on M6 at a step of 0.70 to 0.77 um. Positions are pin
-centres in the final database of commit 7046325. The bits of a bus follow in order, lowest
-first, from west to east or from south to north.
+centres in the final database of the release, unchanged since commit 7046325. The bits of a
+bus follow in order, lowest first, from west to east or from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +89,9 @@ Clock
 =====
 
 ``clk`` enters at x = 4.624 on the south edge. The block's clock trunk of SLVT BUFx12f rises
-about 140 um up the west channel and runs about 730 um east along the spine. ``axi_clk`` is
+about 140 um up the west channel, runs east along the spine to the middle of the array and
+branches there to each half and each column, so that every column is reached through the same
+buffers and about the same length of wire. ``axi_clk`` is
 ``clk`` through a clock gate that opens every other cycle, and ``axi_phase`` is high in the
 core cycle that ends on an ``axi_clk`` rising edge. The host drives and samples AXI4-Lite on
 ``clk`` with ``axi_phase`` as its enable, as the interface notes describe. ``tck`` enters
@@ -98,8 +99,8 @@ on the west edge and is asynchronous to both.
 
 We count every port budget from the mean clock arrival at the block's own registers (a
 reference register next to the mean), not from the clock pin. The table gives
-that mean, midway between early and late arrival, from the whole sign-off run of commit
-1a27344. It is to be updated at release. In scan shift ``clk`` arrives within 0.4 ps of its
+that mean, midway between early and late arrival, with the early and late arrival that the
+hand-off SDC gives, from the release run. In scan shift ``clk`` arrives within 0.7 ps of its
 functional figures.
 
 .. list-table::
@@ -111,24 +112,27 @@ functional figures.
      - FF (ps)
      - largest offset of a port register from the mean (SS, TT, FF)
    * - ``clk``, func and bist
-     - 538.8
-     - 397.7
-     - 319.3
-     - 16.4, 33.6, 48.4 ps
+     - 452.0 (419.7 to 484.3)
+     - 370.7 (344.9 to 396.4)
+     - 328.6 (306.3 to 350.9)
+     - 12.5, 13.5, 14.2 ps
    * - ``axi_clk``, func and bist
-     - 550.8
-     - 400.4
-     - 316.5
-     - 5.8, 4.7, 4.1 ps
+     - 471.7 (439.2 to 504.3)
+     - 382.9 (357.3 to 408.5)
+     - 335.8 (314.0 to 357.7)
+     - 2.2, 2.0, 2.0 ps
    * - ``tck``, every mode
-     - 134.4
-     - 94.8
-     - 73.7
-     - 63.7, 45.8, 34.6 ps (``tdo`` on the falling edge)
+     - 75.4 (69.6 to 81.3)
+     - 55.9 (51.7 to 60.2)
+     - 46.1 (42.7 to 49.5)
+     - 41.8, 30.9, 24.5 ps (``tdo`` on the falling edge)
 
-The project's own arrival check on the same database (late arrivals at SS) puts the latest
-core register 596.7 ps after the pin against the 600 ps target, the latest AXI register at
-584.6 ps against 715 ps, and the skew across the array at 51.8 ps against 100 ps.
+The tolerance that the budgets assume is the limit of sign-off's port skew check, 47.05 ps
+(5% of the period) for ``clk``, 94.1 ps for ``axi_clk`` and 2 ns for ``tck``, and the table's
+last column is what the block uses of it. The project's own arrival check on the same
+database (late arrivals at SS) puts the latest core register 517.5 ps after the pin against
+the 600 ps target, the latest AXI register at 507.0 ps against 715 ps, and the skew across the
+array at 56.2 ps against 100 ps.
 
 Port budgets
 ============
@@ -137,7 +141,7 @@ A budget is the delay outside the block, counted from the clock edge at the mean
 above. An external register clocked with the same latency sees the budget as given.
 Where the chip clocks it earlier or later, the difference comes out of or adds to the budget.
 At SS, for example, an ``s_data`` bit launched by one edge must reach its pin no later than
-538.8 + 425 = 963.8 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
+452.0 + 425 = 877.0 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
 An input must therefore hold its value until the mean arrival of the edge that captures it,
 and an output changes no earlier than the mean arrival of the edge that launches it.
 
@@ -233,7 +237,7 @@ Power
 =====
 
 The block takes both rails from bumps at a 50 um pitch over the whole die, placed by
-``flow/top_power_grid.tcl`` (commit 1a27344). Each rail's bumps stand on a grid centred on
+``flow/top_power_grid.tcl``. Each rail's bumps stand on a grid centred on
 the die, and the VSS grid is shifted by half a pitch in x and y. The block draws no bump pads
 and no V9 cuts, and the chip places them over the M9 straps of each net. Sign-off feeds each
 bump at three points on every M9 strap of its net within its 16 um pad
@@ -261,7 +265,7 @@ alternating and each net every 5.2 um. M8 and M9 carry power only. Below them, M
 2.7 um feed the cell rails of the spine.
 
 The load is the bench's power-virus workload, simulated on the final netlists for its
-activity (the top's on its netlist of commit 55d7a30, before the ECO stage), with each SRAM
+activity, with each SRAM
 set to 3 mW. Power is taken at TT (0.7 V), and we give drops as a
 share of 0.7 V. The current per rail is the power over 0.7 V. Every power, current and drop
 figure in this section is an estimate (see `Estimates`_).
@@ -273,8 +277,8 @@ figure in this section is an estimate (see `Estimates`_).
      - power
      - current per rail
      - mean current per bump (VDD, VSS)
-   * - 1x (commit 1a27344)
-     - 481.9 mW (the top's own cells 11.5 mW, eight partitions at 58.8 mW of commit 0cb60ba)
+   * - 1x
+     - 481.9 mW (the top's own cells 10.3 mW, eight partitions at 58.9 mW)
      - 688 mA
      - 6.7 mA, 8.6 mA
    * - 1.25x
@@ -293,26 +297,25 @@ The project's IR script (``make check-ir``) gives the static drop at 1.25 times 
      - VSS
      - share of the 3%
    * - partition, from its M6 pins
-     - commit 0cb60ba
-     - 2.100 mV (0.300%)
-     - 2.521 mV (0.360%)
+     - release
+     - 2.460 mV (0.351%)
+     - 2.281 mV (0.326%)
      - 0.40%
    * - top, from the bumps to the partition pins
-     - commit 1a27344
-     - 4.845 mV (0.692%)
-     - 6.526 mV (0.932%)
+     - release
+     - 3.691 mV (0.527%)
+     - 6.362 mV (0.909%)
      - 2.60%
    * - both levels
-     - 
-     - 0.992%
-     - 1.293%
+     - release
+     - 0.879%
+     - 1.235%
      - 3%
 
-The worst VSS tiles lie at the far column's supply pins near the east edge, and the worst VDD
-tiles at the clock buffers of the host's register tap in the spine. Maps and hot-spot lists
-are in ``doc/ir_drop.rst``. The sign-off command's own IR check of the top (0.355% VDD, 0.372%
-VSS at 1x, commit 1a27344) counts only the top's own 7.7 mW, with no power for the
-partitions. The chip's own grid and package drop come on top of these figures.
+The worst VSS nodes lie at the far column's supply pins near the east edge, and the worst VDD
+tile at the trunk's middle buffer in the spine. Maps and hot-spot lists are in
+``doc/ir_drop.rst``. The sign-off command's own IR check of the top (0.294% VDD, 0.261% VSS at
+1x) counts only the top's own 6.8 mW, with no power for the partitions. The chip's own grid and package drop come on top of these figures.
 
 Routing layers
 ==============
@@ -333,7 +336,7 @@ Scan
 The block has 136 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 119 are
 the partitions' own, 15 for each partition, wired from their pins straight to the partition,
 and chains 120 to 135 hold the top's flops. The lengths were traced on the final netlists of
-commit 1a27344 (partition 0cb60ba) by ``scripts/scan_chains.py``. Nine chains invert, so
+the release by ``scripts/scan_chains.py``. Nine chains invert, so
 that a flush of zeros leaves a one at their ``scan_out``. There are no lockup latches.
 
 .. list-table::
@@ -356,7 +359,7 @@ that a flush of zeros leaves a one at their ``scan_out``. There are no lockup la
      - yes
 
 That is 57,297 flops, and the longest chain holds 428 against the limit of 500. The scan
-shift simulation flushed every chain on the final netlists of commit 1a27344.
+shift simulation flushed every chain on the final netlists of the release.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +392,7 @@ shift simulation flushed every chain on the final netlists of commit 1a27344.
 Shift runs at 100 MHz (10 ns) with ``scan_en`` and ``test_mode`` both high. ``test_mode``
 holds every clock gate open, the partitions' datapath gates and the AXI divider's gate
 included, so the AXI registers shift on ``clk``. Both inputs are low in functional use. In
-the shift mode of commit 1a27344 setup has +370.1 ps at SS and hold +3.9 ps at FF. Capture
+the shift mode of the release setup has +574.2 ps at SS and hold +4.8 ps at FF. Capture
 (``scan_en`` low, ``test_mode`` high) is not a mode of the sign-off and is not timed, and the
 equivalence checks compare the netlists only with ``scan_en`` low.
 
@@ -449,7 +452,7 @@ From the TAP:
 3. Bits 11 to 4 give the failing partitions. The bank of a failure is read over AXI.
 
 A TAP start during a batch is refused and flagged, and one during a core reset is lost
-without a flag. On the final netlists of commit 1a27344 the BIST runs pass in the sign-off's
+without a flag. On the final netlists of the release the BIST runs pass in the sign-off's
 gate-level simulation, and the BIST and both TAP runs pass in the project's four-state
 netlist simulations.
 
@@ -462,26 +465,24 @@ rest on it and are estimates:
 - Paths that start or end at an SRAM are timed at SS and FF from the typical view with 10%
   derates each way. They lie inside the partition. No port path of ``efa_top`` passes an
   SRAM, so the port budgets and clock figures above do not rest on them.
-- The SRAMs take 192 mW of the 481.9 mW load (8 x 3 mW in each partition, commit 1a27344).
-  In the partition's sign-off (commit 0cb60ba) the Liberty gives 24.5 mW of its 58.9 mW to
-  the SRAMs.
+- The SRAMs take 192 mW of the 481.9 mW load (8 x 3 mW in each partition). The partition's
+  sign-off run of the release gives 59.03 mW at TT, with the SRAMs' power from their Liberty,
+  within 0.2% of the 58.95 mW that the IR check takes with 3 mW each.
 - Every IR drop, rail current and bump current under `Power`_ follows from that load.
 - BIST on the SRAMs was simulated against the project's own model of the macro.
 
 Sign-off state
 ==============
 
-Both levels pass their whole sign-off runs (``SIGNOFF PASS``) on the databases of commit
-7046325, judged at commit cfbfda2. The partition has a worst setup slack of +20.8 ps at SS and
-a worst hold slack of +6.2 ps at FF over its modes. The top has +41.4 ps and +6.8 ps, with every
-port register within 26.2 ps of the mean arrival and no pin over the slew limit. The project's
-flat timing across both levels has +9.3 ps of setup at SS and +6.4 ps of hold at FF.
-
-One target stays open (``signoff/pending``). The core clock reaches the latest registers of
-partitions 0 and 1 at 604.8 ps against 600 ps. The trunk reaches the partitions' pins at 325 to
-337 ps, and the partition's own tree adds 252.6 to 272.9 ps. The block is therefore not signed
-off. The other figures in these notes that name commit 1a27344 will be taken again from the
-release run.
+Both levels pass their whole sign-off runs at the release bars (``SIGNOFF PASS``, 29 checks
+each) in the release run of commit b7c3106 (``runs/release_1.rst``), and ``signoff/pending``
+is empty. The partition has a worst setup slack of +24.3 ps at SS and a worst hold slack of
++8.9 ps at FF over its modes. The top has +81.2 ps of setup and +4.8 ps of hold (shift, FF;
++8.4 ps in func and bist), with every port register within 14.2 ps of the mean arrival and
+no pin over the slew limit. The project's flat timing across both levels has +17.5 ps of setup
+at SS and +8.9 ps of hold at FF, and the core clock reaches its latest register 517.5 ps after
+the pin. The IR hot spots of the release are listed but not cleared locally
+(``doc/ir_drop.rst``).
 
 Hand-off views
 ==============
@@ -500,8 +501,13 @@ The hand-off SDC is plain SDC and sources nothing. Where the block's own constra
 budget from the register nearest the mean clock arrival, the hand-off file counts it from a
 virtual clock (``clk_outside``, ``axi_clk_outside``, ``tck_outside``) whose early and late
 source latency is that register's arrival at the file's corner, so each corner has its own
-file. Applied to the final netlist and SPEF it reproduces the sign-off slack of each mode
-within a few ps, as ``runs/efa_top_handoff_1.rst`` shows for commit 1a27344. The top's LEF
+file. Applied to the final netlist and SPEF of the release, hold on the worst paths and every
+figure in shift agree with sign-off within 4.8 ps, but in the functional mode at SS the
+file is conservative: the outside clock carries the reference register's whole early and late
+spread (64.7 ps), which the block's own constraints partly cancel along the trunk that the
+reference shares with the port registers. Its worst setup is 24.3 ps under sign-off's, and at
+the output ports setup and hold are 43 to 67 ps under it (``runs/efa_top_handoff_2.rst``). On
+commit 1a27344 the two agreed within 7.4 ps (``runs/efa_top_handoff_1.rst``). The top's LEF
 keeps M1 to M7 closed over the block and gives the M8 and M9 straps of ``VDD`` and ``VSS`` as
 supply pins, so that bumps can be placed from it. The Liberty models come from the timer's
 model writer, which leaves out exceptions given with ``-through`` or ``-to``, so they may be

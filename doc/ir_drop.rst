@@ -7,9 +7,118 @@ Static IR drop is judged at 1.25 times the power-virus load: the workload run of
 activity, with each SRAM set to exactly 3 mW. Power is taken at TT (0.7 V) and the drop is
 solved at 1x and scaled by 1.25, which is exact for a static drop. The 3% per rail is shared
 as 0.40% inside a partition, from its M6 pins, and 2.60% in the top, from the bumps to the
-partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the last flow run are
-in ``doc/ir``, and the maps of the grids below, rebuilt on that run's databases, are in
-``doc/ir/estimate``.
+partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run are
+in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in ``doc/ir/estimate``.
+
+Release 1.0, commit b7c3106
+===========================
+
+The release run (``runs/release_1.rst``) solved both levels with the activity simulated on
+their own final netlists (100% of pins annotated at both levels). Power at 1x is 58.9 mW a
+partition (cells 34.9 mW, SRAMs 24.0 mW) and 481.9 mW in all (the top's own cells 10.3 mW).
+
+.. list-table:: Worst drop per rail at 1.25x, commit b7c3106 (7046325 in brackets)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - partition
+     - 2.460 mV, 0.351% (0.296%)
+     - 2.281 mV, 0.326% (0.280%)
+     - 0.40%
+   * - top
+     - 3.691 mV, 0.527% (0.507%)
+     - 6.362 mV, 0.909% (0.917%)
+     - 2.60%
+   * - both levels
+     - 0.879% (0.803%)
+     - 1.235% (1.197%)
+     - 3%
+
+``scripts/ir_hot_spots.py`` applies the rule under `Hot spots`_ to the run's voltage files.
+The bars and lists below are its output on the release run, and "before" is the same tile in
+the run of commit 7046325.
+
+.. list-table:: Tiles at 1.25x, commit b7c3106 (mV)
+   :header-rows: 1
+
+   * - level, rail
+     - tiles
+     - median
+     - 99th percentile
+     - 3 x median
+     - bar
+     - hot spots
+   * - partition VDD
+     - 821
+     - 0.581
+     - 1.704
+     - 1.744
+     - 1.744
+     - 9
+   * - partition VSS
+     - 821
+     - 0.581
+     - 1.782
+     - 1.744
+     - 1.782
+     - 9
+   * - top VDD
+     - 1213
+     - 0.756
+     - 2.839
+     - 2.269
+     - 2.839
+     - 13
+   * - top VSS
+     - 1059
+     - 0.887
+     - 3.681
+     - 2.662
+     - 3.681
+     - 11
+
+.. list-table:: Hot spots of the release run (drops at 1.25x in mV, tiles by their south-west corner)
+   :header-rows: 1
+
+   * - level, rail
+     - tile (um) or partition
+     - drop, b7c3106
+     - before, 7046325
+     - worst pin
+   * - partition VDD
+     - 35,100 / 165,105 / 125,45 / 95,100 / 165,75 / 150,50 / 50,115 / 60,95 / 60,85
+     - 2.460 / 2.262 / 2.086 / 2.026 / 1.971 / 1.924 / 1.865 / 1.861 / 1.765
+     - 1.211 / 0.799 / 0.594 / 1.314 / 1.271 / 0.992 / 1.196 / 1.475 / 1.027
+     - the tree's level-4 SLVT buffers (``clkbuf_4_*``), a leaf and a level-2 buffer
+   * - partition VSS
+     - 35,100 / 165,105 / 60,95 / 100,25 / 5,40 / 50,40 / 95,100 / 125,45 / 165,75
+     - 2.281 / 2.244 / 2.210 / 2.167 / 2.116 / 2.105 / 2.094 / 1.988 / 1.866
+     - 1.044 / 0.826 / 1.757 / 1.209 / 0.935 / 1.719 / 1.581 / 0.641 / 1.201
+     - the same level-4 buffers and two leaves
+   * - top VDD
+     - 415,140 / partitions 3, 2, 1, 0, 4, 5 / 80,130 / 75,125 / 85,130 / 70,130 / 315,125 / 60,130
+     - 3.691 / 3.270, 3.259, 3.179, 3.161, 3.056, 3.044 / 3.210 / 3.121 / 3.061 / 3.039 / 2.974 /
+       2.932
+     - 3.552 / 3.301, 3.289, 3.209, 3.191, 3.085, 3.072 / 2.602 / 2.631 / 2.734 / 2.759 / 2.930 /
+       2.151
+     - the trunk's middle buffer, the partitions' supply pins, the leaves of the host's register
+       tap (now SLVT) and column 1's register leaf
+   * - top VSS
+     - partitions 6, 7, 4, 2, 0, 5, 3, 1 / 5,0 / 315,125 / 0,0
+     - 6.362, 6.122, 5.099, 5.050, 5.024, 4.787, 4.751, 4.699 / 3.958 / 3.938 / 3.726
+     - 6.421, 6.180, 5.146, 5.098, 5.071, 4.833, 4.796, 4.742 / 3.985 / 4.061 / 3.754
+     - the partitions' supply pins (the far column worst), the trunk's root, column 1's
+       register leaf, a filler at the die's corner
+
+These hot spots are not cleared locally. The SLVT clock tree of this release draws its current
+at its buffers, so the partition's worst tiles moved from repair buffers and one leaf onto the
+level-4 buffers of the tree, whose drop doubled. The top's worst VSS nodes stay at the far
+column's supply pins, which the east corner bumps would relieve but which break the 50 um
+array (see below). Spreading the partition's level-4 buffers and short M5 straps over their
+tiles are the next fixes. Every rail is far within its share.
 
 Final databases of commit 7046325
 =================================

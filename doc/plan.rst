@@ -526,25 +526,36 @@ the router left shorts there; at 30 um the top routes without a violation.
 Top clock
 ---------
 
-The trunk is a chain of SLVT BUFx12f at twice the width and spacing: one at the clock pin, one
-at the top of the west channel, and one under each column in the spine's middle. The global
-router keeps the trunk and the taps (clock nets without registers) on M6 and M7; left to M4 to
-M7, it took them onto M2 through the crowded host spine. Under each column a partition tap
-drives the two partitions' clock pins, but in the far column the trunk buffer drives them
-itself. Local taps feed the top's own registers, its clock gates and, in column 0, the AXI
-clock's gate; the local trees below are built by the tree builder.
+The trunk is a chain of SLVT BUFx12f at twice the width and spacing, held to M6 and M7. It
+rises from the clock pin up the west channel to the spine, runs east along the spine's middle
+to the middle of the array, and there splits into a branch for each half and a leaf for each
+column. Every column is reached through the same buffers and about the same length of wire,
+so the columns stay in line at every corner. Each leaf drives its column's two partition
+clock pins and the local taps beside it: one for the column's own registers, one for its
+clock gates and, in column 0, one for the AXI clock's gate. The host's gate taps take the
+clock one buffer ahead of the leaf, from the branch that feeds it, since the trees behind the
+result buffer's clock gates are the deepest.
 
-The far column's partitions set the array's insertion delay and are never padded. Every other
-tap gets RVT BUFx4 pads (about 35 ps each at SS) until its registers arrive with the far
-column's partition registers, counting each partition's own insertion as the middle of the
-earliest and latest clock tree path of its timing view. Arrivals are judged on global routes.
-After routing, the ECO stage extracts the wires and takes out the pad next to any tap whose
-registers arrive more than half a pad late.
+The local trees below the taps, their clock gates and the partition's own tree are SLVT as
+well. In RVT the partition's tree took 253 to 273 ps and the array reached its latest
+registers at 604.8 ps (commit 7046325). An SLVT tree behind an RVT gate was balanced at SS and
+came 23 ps late at FF in its free branch, which missed hold at the port registers, so the gates
+follow the buffers.
 
-On the routed and extracted top (commit 1a27344) the partition registers arrive at 573 to
-597 ps, the top's own at 545 to 590 ps and the AXI registers at 576 to 585 ps: core insertion
-596.7 ps against 600, array skew 51.8 ps against 100, AXI insertion 584.6 ps against 715. The
-partition's own tree takes 247 to 266 ps of that, 6 ps over its planned 260 ps share.
+The top's registers are aimed at the mean late arrival of the partitions' registers: the
+mean of the partition pins plus the partition's own mean, measured on its extracted database
+and written beside its timing view. Local taps take RVT BUFx4 pads (about 35 ps each at SS)
+until their registers arrive there. Arrivals are judged on global routes, and the ECO stage
+measures them again on extracted wires and takes back a pad that overshoots by more than
+half its delay.
+
+On the routed and extracted top of release 1.0 (commit b7c3106) the partition registers
+arrive at 483.9 to 518.2 ps, the top's own at 461.4 to 492.2 ps and the AXI registers at
+502.8 to 507.0 ps at SS. The core insertion is 517.5 ps against 600, the array skew 56.2 ps
+against 100 and the AXI insertion 507.0 ps against 715. The trunk reaches the partition pins
+at 333 ps on average, 13 ps over its planned 320 ps share, and the partition's own tree spans
+160.5 to 176.9 ps against its 260 ps share, so the split of the 600 ps holds with 82 ps to
+spare.
 
 Partition port budgets
 ======================
