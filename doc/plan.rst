@@ -52,7 +52,7 @@ Number formats
      - signed 40 bits, saturating
      - F / 2^16
 
-The force on i-particle i is
+The force on i-particle i is::
 
     f_i = sum over j of 2^S * m_j * ( d / (|d|^2 + eps^2)^(3/2) + c(d) )
 
@@ -75,8 +75,8 @@ The operations are defined exactly as follows (Python integer arithmetic; ``>>``
 floor shift, ``bit_length`` the position of the leading one).
 
 ``norm(x, e0)``
-    The float nearest below |x| * 2^e0 for an integer x. Zero if x = 0. Otherwise
-    L = bit_length(|x|), m = |x| >> (L - 17) when L > 17, else |x| << (17 - L), and
+    The float nearest below ``|x| * 2^e0`` for an integer x. Zero if x = 0. Otherwise
+    L = ``bit_length(|x|)``, m = ``|x| >> (L - 17)`` when L > 17, else ``|x| << (17 - L)``, and
     e = e0 + L - 1. The sign is that of x.
 
 ``mul(a, b)``
@@ -120,7 +120,7 @@ Correction branch
 1. Fold: ``a_k = |d_k|``, 0 to 2^31, and the sign ``neg_k = d_k < 0``.
 2. Index: ``p_k = 20 * a_k`` (36 bits), cell ``g_k = p_k >> 32`` and weight
    ``w_k = (p_k >> 16) & 0xffff``. When g_k = 10, which happens only at a_k = 2^31
-   (|d| = 0.5), the cell is clamped to 9 and w_k = 65536.
+   (``|d| = 0.5``), the cell is clamped to 9 and w_k = 65536.
 3. The cell's eight corners are grid points (g_x + o_x, g_y + o_y, g_z + o_z) for the
    corner number o = {o_z, o_y, o_x} in 0 to 7.
 4. Grid point (gx, gy, gz) is stored in bank ``{gz[0], gy[0], gx[0]}`` at word

@@ -1,6 +1,6 @@
-=====================================
+======================================
 efa_top: hand-off views of release 1.0
-=====================================
+======================================
 
 ``make release`` ran ``make handoff`` in the clean checkout of commit b7c3106 after both sign-off
 runs, on the build folders that the run had made and on the top's sign-off report of the same
