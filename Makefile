@@ -45,7 +45,7 @@ $(BUILD)/power_grid.stamp: $(BUILD)/floorplan.odb FORCE
 $(BUILD)/place.stamp: $(BUILD)/power_grid.odb FORCE
 	$(call stamp,$(BUILD)/power_grid.odb $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+	$(call stamp,$(BUILD)/place.odb $(SDC) flow/cts.tcl flow/clock_supply.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb $(SDC) flow/route.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/finish.stamp: $(BUILD)/route.odb FORCE
@@ -162,7 +162,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # The clock trunk, the routing and the fill have the top's own scripts. Each partition's GDS is
 # merged into the top's.
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/top_clock_procs.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/clock_supply.tcl flow/top_clock_procs.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_route.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE

@@ -110,8 +110,45 @@ estimate_parasitics -placement
 set hold_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+
+# CLOCK CELL SUPPLY
+# The SLVT tree's level-4 buffers held the partition's worst IR drop at commit b7c3106 (2.5 mV at
+# 1.25 times the load, with 0.6 mV the median tile), most of it in the rails within half a micron
+# of the buffer. The large clock cells are moved off shared rails and centred under an M5 strap
+# pair, and after legalisation each gets its own short straps. They are then fixed, so that later
+# legalisation keeps them under their straps.
+source flow/clock_supply.tcl
+set clock_supply_cells {BUFx12f|BUFx8|ICG}
+spread_clock_cells $clock_supply_cells
+align_clock_cells $clock_supply_cells
 detailed_placement
 check_placement -verbose
+
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+            [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+# The signal pins' band along the north edge
+set die [$block getDieArea]
+lappend keep_out [list [$die xMin] [$die xMax] [expr {[$die yMax] - 2 * $dbu}] [$die yMax]]
+clock_buffer_straps $clock_supply_cells $keep_out M6
+pdngen -reset
+define_pdn_grid -name clock_straps -existing
+add_pdn_connect -grid clock_straps -layers {M2 M5}
+add_pdn_connect -grid clock_straps -layers {M5 M6}
+pdngen -dont_add_pins
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(RESULTS)/cts_power_grid_$net.rpt
+}
+foreach inst [clock_cells $clock_supply_cells] {
+    $inst setPlacementStatus FIRM
+}
 
 # REPORTS
 estimate_parasitics -placement
