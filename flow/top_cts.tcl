@@ -396,10 +396,43 @@ set_wire_rc -clock -layer $clock_estimate_layer
 set_propagated_clock [all_clocks]
 route_estimates
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
+
+# CLOCK CELL SUPPLY
+# The trunk's middle buffer and the leaves of the host's register tap held the top's worst VDD
+# drops at commit b7c3106 (3.7 and 3.2 mV at 1.25 times the load). The large clock cells are moved
+# off shared rails and centred under an M5 strap pair, and after legalisation each gets its own
+# short M5 straps, joined to the rails of the rows they cross. They are then fixed, so that the
+# ECO keeps them under their straps. The straps get no stacks to M8: their pads on M6 and M7 lay
+# in the trunk's path along the spine and made it 17 ps slower, for 0.05 mV less drop.
+source flow/clock_supply.tcl
+set clock_supply_cells {BUFx12f|BUFx8|BUFx6f|ICG}
+spread_clock_cells $clock_supply_cells
+align_clock_cells $clock_supply_cells
 global_connect
 join_regions
 detailed_placement
 check_placement -verbose
+
+set dbu [$block getDbUnitsPerMicron]
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - round($macro_halo * $dbu)}] [expr {[$box xMax] + round($macro_halo * $dbu)}] \
+            [expr {[$box yMin] - round($macro_halo_y * $dbu)}] [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+    }
+}
+clock_buffer_straps $clock_supply_cells $keep_out M8
+pdngen -reset
+define_pdn_grid -name clock_straps -existing
+add_pdn_connect -grid clock_straps -layers {M2 M5}
+pdngen -dont_add_pins
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(RESULTS)/cts_power_grid_$net.rpt
+}
+foreach inst [clock_cells $clock_supply_cells] {
+    $inst setPlacementStatus FIRM
+}
 
 # REPORTS
 route_estimates

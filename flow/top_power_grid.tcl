@@ -64,18 +64,41 @@ add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions' supply pins are M6 straps (0.288 um, each net every 5.4 um). M7 straps of
-# 0.544 um, each net every 10.8 um, join them to M8 and keep most of M7 free for the host
-# wires over partition 0 and the scan wires over the others. The M6 pins then carry current at
-# most 5.4 um to an M7 strap, which drops under 1 mV at the cluster's density.
+# The partitions' supply pins are M6 straps (0.288 um, each net every 5.4 um), which M7 straps of
+# 0.544 um, the widest the kit allows, join to M8. M7 carries most of the current from the M8
+# mesh down to the pins, and its straps set the drop at the partitions' pins: at commit b7c3106,
+# with each net every 10.8 um, the far column's VSS pins dropped 6.4 mV at 1.25 times the load,
+# and 4.0 mV with M7 made lossless. Partition 0 keeps M7 for the host wires that climb over it to
+# the spine (about 17% of its tracks), so its straps stand each net every 5.4 um. Over the other
+# partitions M7 carries a few scan wires only, and each net's straps stand every 1.8 um, 0.3 um
+# apart in a pair, which leaves 0.3 and 0.4 um gaps for those wires.
 # The halo, the rows' own, ends the spine's M5 straps short of the partitions' pin edges: ending
 # at the edge, beside the pins' M5 wires, they broke M5 spacing there.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins \
-    -halo [list $macro_halo $macro_halo_y]
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
-# V6 cuts closer than 45 nm break the kit's spacing rule, which pdngen's default arrays do.
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid partitions -layers {M7 M8}
+set host_partition {}
+set other_partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        # The grid commands read an instance name as a pattern twice over, so its escapes are
+        # doubled twice.
+        set name [string map {\\ \\\\\\} [$inst getName]]
+        if {[[$inst getBBox] xMin] == $host_west && [[$inst getBBox] yMin] < [[$block getDieArea] yMax] / 2} {
+            lappend host_partition $name
+        } else {
+            lappend other_partitions $name
+        }
+    }
+}
+if {[llength $host_partition] != 1 || [llength $other_partitions] != 7} {
+    error "partition grid: found [llength $host_partition] host and [llength $other_partitions] other partitions"
+}
+foreach grid {host_partition other_partitions} pitch {5.4 1.8} spacing {0.6 0.3} {
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [set $grid] -grid_over_pg_pins \
+        -halo [list $macro_halo $macro_halo_y]
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing $spacing -pitch $pitch -offset 2.0
+    # V6 cuts closer than 45 nm break the kit's spacing rule, which pdngen's default arrays do.
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 
