@@ -21,3 +21,5 @@ efa_part_tree_1,918a978,efa_part,"sign-off slack, clocks, electrical",0.0243,0.0
 top_route_5,11a204d,efa_top,"sign-off slack, clocks, electrical",0.0812,0.0,0.0048,0,,3710,"SLVT local trees and clock gates, shift hold pass at the ECO: core insertion 517.5 ps (was 604.8), skew 56.2 ps, flat setup +17.5 ps, hold +8.9 ps"
 release_1,b7c3106,efa_part,whole sign-off at the release bars,0.0243,0.0,0.0089,0,0,12426,"release 1.0 from a clean checkout: SIGNOFF PASS, 29 checks; IR 1.25x VDD 0.351% VSS 0.326%; 52.71% utilization"
 release_1,b7c3106,efa_top,whole sign-off at the release bars,0.0812,0.0,0.0048,0,0,3710,"release 1.0 from a clean checkout: SIGNOFF PASS, 29 checks; own checks pass; make release 93 min"
+release_2,2326bf0,efa_part,whole sign-off at the release bars,0.0229,0.0,0.0094,0,0,,"SIGNOFF PASS, 29 checks; clock cells on their own M5 straps; IR 1.25x VDD 0.241% VSS 0.239%; 18 of 18 hot spots of b7c3106 cleared"
+release_2,2326bf0,efa_top,whole sign-off at the release bars,0.0088,0.0,0.0056,0,0,3634,"SIGNOFF PASS, 29 checks; M7 over the partitions every 1.8 um; IR 1.25x VDD 0.419% VSS 0.514%; 22 of 24 hot spots cleared; make release exit 2 (activity step killed out of memory, redone by the IR step)"
