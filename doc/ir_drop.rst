@@ -10,6 +10,25 @@ as 0.40% inside a partition, from its M6 pins, and 2.60% in the top, from the bu
 partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run are
 in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in ``doc/ir/estimate``.
 
+Hot spots cleared, commit 2326bf0
+=================================
+
+Two fixes clear the hot spots of release 1.0. In both levels the tree stage moves the large
+clock cells off shared rails, centres them under an M5 strap pair and draws short M5 straps
+over each (``flow/clock_supply.tcl``). At the top the M7 straps over the partitions stand each
+net every 1.8 um, and every 5.4 um over partition 0, where the host wires climb on M7. They
+stood every 10.8 um, and with M7 made lossless in a trial the far column's VSS pins fell from
+6.4 to 4.0 mV, so M7 set most of that drop.
+
+The release run of commit 2326bf0 (``runs/release_2.rst``) gives at 1.25 times the load
+partition VDD 0.241% and VSS 0.239%, top VDD 0.419% and VSS 0.514%, and both levels 0.659% and
+0.753%. ``scripts/ir_hot_spots.py --before`` holds each hot spot of release 1.0 to the bar of
+that run and lists its drop before and after, in ``runs/release_2/``. All 18 partition hot
+spots and all 11 top VSS hot spots are cleared, and 11 of the 13 top VDD hot spots. The tiles
+80,130 and 75,125 of the host's register tree stay over the bar (2.869 and 2.859 mV against
+2.839 mV, from 3.210 and 3.121 mV). Their leaf buffers stand beside three rows of BUFx12f port
+buffers of the result stream, and spreading that tree's leaves is the next fix.
+
 Release 1.0, commit b7c3106
 ===========================
 
