@@ -162,11 +162,11 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # The clock trunk, the routing and the fill have the top's own scripts. Each partition's GDS is
 # merged into the top's.
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/clock_supply.tcl flow/top_clock_procs.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/clock_supply.tcl flow/top_clock_procs.tcl flow/top_port_hold.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_route.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/cts.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_route.tcl flow/top_port_hold.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_eco.tcl flow/top_clock_procs.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/route.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_eco.tcl flow/top_eco_ports.tcl flow/top_port_hold.tcl flow/top_clock_procs.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/finish.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_finish.tcl flow/top_checks.tcl flow/merge_gds.py flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT) $(MERGE_GDS))
 
@@ -180,9 +180,14 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 
 # The ECO stage works on the routed database with extracted parasitics: clock pads that leave
 # their registers late are taken out, timing is repaired, and the changed nets are routed again.
+# The ports' hold is then repaired with one corner to a session, first FF and then SS.
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/eco.log flow/top_eco.tcl > /dev/null \
 		|| { tail -30 $(BUILD)/eco.log; exit 1; }
+	$(TOP_LAYOUT_ENV) CORNER=fast ECO_INPUT=eco_repair ECO_OUTPUT=eco_ports_fast $(LAYOUT) -log $(BUILD)/eco_ports_fast.log \
+		flow/top_eco_ports.tcl > /dev/null || { tail -30 $(BUILD)/eco_ports_fast.log; exit 1; }
+	$(TOP_LAYOUT_ENV) CORNER=slow ECO_INPUT=eco_ports_fast ECO_OUTPUT=eco $(LAYOUT) -log $(BUILD)/eco_ports_slow.log \
+		flow/top_eco_ports.tcl > /dev/null || { tail -30 $(BUILD)/eco_ports_slow.log; exit 1; }
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(TOP_LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/finish.log flow/top_finish.tcl > /dev/null \

@@ -79,6 +79,7 @@ odb::dbBox_create $root_region [$die xMin] [$die yMin] [$lower_west xMin] [$lowe
 odb::dbGroup_create $root_region clock_root
 source flow/top_join_regions.tcl
 source flow/top_clock_procs.tcl
+source flow/top_port_hold.tcl
 
 # TRUNK
 # The clock rises from its pin up the west channel to the spine, runs east along the spine's
@@ -395,6 +396,7 @@ source flow/constraints.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_propagated_clock [all_clocks]
 route_estimates
+leave_port_hold
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
 
 # CLOCK CELL SUPPLY

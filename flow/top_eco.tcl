@@ -15,6 +15,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 source flow/top_join_regions.tcl
 source flow/top_clock_procs.tcl
+source flow/top_port_hold.tcl
 
 # EXTRACTED PARASITICS
 proc extract {name} {
@@ -154,24 +155,21 @@ estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $::env(RESULTS)/eco_before.spef
 }
-# Hold is repaired in the functional mode, which times the scan inputs that pass to the
-# partitions, then with the test inputs free, which times the shift paths through the clock
-# gates, and then in scan shift, where the AXI ports count from the core registers' mean arrival
-# and the AXI registers arrive after it, behind the divider's gate. Slew is left to the routing stage: repair_design here, even without a margin, rebuffered
-# about 580 nets, and the 4,400 nets then to route again left 12,000 router violations.
+# Hold is repaired in the functional mode, then with the test inputs free, which times the
+# shift paths through the clock gates. The ports' paths are left to the next step, which
+# repairs them one corner at a time. Slew is left to the routing stage: repair_design here,
+# even without a margin, rebuffered about 580 nets, and the 4,400 nets then to route again left
+# 12,000 router violations.
 repair_timing -setup -skip_pin_swap
+leave_port_hold
 repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10
 set ::env(EFA_MODE) flow
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
-repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10
-set ::env(EFA_MODE) shift
-source flow/constraints.tcl
-set_propagated_clock [all_clocks]
+leave_port_hold
 repair_timing -hold -skip_pin_swap -hold_margin 5 -max_buffer_percent 10
 
-# The hold buffers on the stream inputs cost their setup 12 ps at SS in a trial, so setup is
-# repaired once more, by sizing where it can.
+# Setup is repaired once more, by sizing where it can.
 set ::env(EFA_MODE) func
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -241,5 +239,4 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-write_db $::env(RESULTS)/eco.odb
-write_def $::env(RESULTS)/eco.def
+write_db $::env(RESULTS)/eco_repair.odb

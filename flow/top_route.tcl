@@ -15,6 +15,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 source flow/top_join_regions.tcl
+source flow/top_port_hold.tcl
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(RESULTS)/route_congestion.rpt -verbose
@@ -23,21 +24,30 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
-# Setup in the functional mode, then hold with the test inputs free, as after the clock tree.
+# Slew and load with the test inputs free, setup in the functional mode, then hold with the
+# test inputs free, as after the clock tree.
 set hold_margin 5
 global_route -start_incremental
-set ::env(EFA_MODE) func
+set ::env(EFA_MODE) flow
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 # The routed wires of the long repair-buffered nets are longer than placement guessed, and 12
-# of them broke the 320 ps slew limit at SS; repair keeps a fifth in hand on the routes.
+# of them broke the 320 ps slew limit at SS; repair keeps a fifth in hand on the routes. With
+# the test inputs held by case analysis, the timer gives their nets no slew, and partition 4's
+# test_mode net came out of this step behind a BUFx2 at commit 2326bf0 plus these changes, at
+# 290 ps at SS in sign-off against the pin's 257 ps limit.
 repair_design -slew_margin 20 -cap_margin 20
+set ::env(EFA_MODE) func
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 set ::env(EFA_MODE) flow
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+leave_port_hold
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
 join_regions
 detailed_placement
