@@ -162,7 +162,7 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 # The clock trunk, the routing and the fill have the top's own scripts. Each partition's GDS is
 # merged into the top's.
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/clock_supply.tcl flow/top_clock_procs.tcl flow/top_port_hold.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/place.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_cts.tcl flow/clock_supply.tcl flow/leaf_spreading.tcl flow/top_clock_procs.tcl flow/top_port_hold.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb $(PARTITION_VIEWS_ALL) $(SDC) flow/top_route.tcl flow/top_port_hold.tcl flow/top_join_regions.tcl flow/corners.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE

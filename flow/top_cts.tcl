@@ -80,6 +80,8 @@ odb::dbGroup_create $root_region clock_root
 source flow/top_join_regions.tcl
 source flow/top_clock_procs.tcl
 source flow/top_port_hold.tcl
+source flow/clock_supply.tcl
+source flow/leaf_spreading.tcl
 
 # TRUNK
 # The clock rises from its pin up the west channel to the spine, runs east along the spine's
@@ -399,6 +401,22 @@ route_estimates
 leave_port_hold
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent 40
 
+# LEAF SPREADING
+# The host units are packed along the south edge of the spine under column 0 (over 90% of the
+# rows there, with the spine's upper half nearly empty), and the leaf buffers of their register
+# tap held the top's worst VDD drops at commit 2326bf0 (2.93 mV at 1.25 times the load, against
+# a median of 0.75 mV). Once timing repair has added its cells, the buffers of the register
+# taps' trees move out of windows over 85% full, by up to 10 um, to the nearest place under 80%
+# full and 5 um or more from each other.
+set register_tree_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_.*_clk_local_registers_[0-9]+_out$} [$inst getName]]} {
+        lappend register_tree_buffers $inst
+    }
+}
+spread_leaves $register_tree_buffers [expr {$spine_south + round($macro_halo_y * $dbu)}] \
+    [expr {$spine_north - round($macro_halo_y * $dbu)}] 0.85 0.80 10 5
+
 # CLOCK CELL SUPPLY
 # The trunk's middle buffer and the leaves of the host's register tap held the top's worst VDD
 # drops at commit b7c3106 (3.7 and 3.2 mV at 1.25 times the load). The large clock cells are moved
@@ -406,7 +424,6 @@ repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -max_buffer_percent
 # short M5 straps, joined to the rails of the rows they cross. They are then fixed, so that the
 # ECO keeps them under their straps. The straps get no stacks to M8: their pads on M6 and M7 lay
 # in the trunk's path along the spine and made it 17 ps slower, for 0.05 mV less drop.
-source flow/clock_supply.tcl
 set clock_supply_cells {BUFx12f|BUFx8|BUFx6f|ICG}
 spread_clock_cells $clock_supply_cells
 align_clock_cells $clock_supply_cells
