@@ -255,8 +255,10 @@ early:
 # Both levels from this checkout to GDS and their views, the sign-off command on each (the
 # partition first, since the top's levels check reads the partition's run), then the project's
 # own checks. Work that needs only the partition runs beside the top's flow, and the top's
-# activity, checks and IR beside its sign-off run, in at most 15 threads. Each side writes a log
-# to build/signoff_logs, printed when it ends. Every step runs, and the target fails if any failed.
+# activity, checks and IR beside its sign-off run, in at most 15 threads. The top's activity
+# run starts once the partition's checks have ended: beside their simulations, its build was
+# killed out of memory at commit 2326bf0. Each side writes a log to build/signoff_logs, printed
+# when it ends. Every step runs, and the target fails if any failed.
 SIGNOFF_LOGS := build/signoff_logs
 SIDE = { echo "start $$(date -u +%H:%M:%S)"; $(1); side=$$?; echo "end $$(date -u +%H:%M:%S) exit $$side"; exit $$side; } \
 	> $(SIGNOFF_LOGS)/$(2).log 2>&1
@@ -270,10 +272,10 @@ signoff:
 	( $(call SIDE,$(MAKE) -k --no-print-directory $(ACTIVITY_DIR)/efa_part.saif check-clock-arrival-part \
 		check-flat-timing-part scan-shift-efa_part reset-x-efa_part,part_checks) ) & part_checks=$$!; \
 	$(MAKE) LEVEL=efa_top finish abstracts || status=1; \
+	$(call SIDE_END,part_checks); \
 	( $(call SIDE,$(MAKE) --no-print-directory $(ACTIVITY_DIR)/efa_top.saif,top_activity) ) & top_activity=$$!; \
 	$(call SIDE_END,signoff_part); \
 	( $(call SIDE,signoff run -j 8 $(SIGNOFF_FLAGS) signoff/efa_top.toml --out build/signoff_top,signoff_top) ) & signoff_top=$$!; \
-	$(call SIDE_END,part_checks); \
 	( $(call SIDE,status=0; for check in check-flat-timing check-clock-arrival check-utilization \
 		scan-shift-efa_top reset-x-efa_top bist-tap-netlist; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status = 0,top_checks) ) & top_checks=$$!; \
