@@ -19,17 +19,17 @@ efa_top,bench_cycles,20068
 efa_top,bench_pairs_per_cycle,8
 efa_top,bench_workload_end_ns,49146
 efa_top,bench_workload_start_ns,30306
-efa_top,cell_area_um2,3633.51
+efa_top,cell_area_um2,3642.46
 efa_top,core_area_um2,128478
 efa_top,die_area_um2,232240
 efa_top,excepted_endpoints,114
 efa_top,exceptions,10
 efa_top,gpairs_per_s,8.50159
-efa_top,hold_slack_ns,0.005642
+efa_top,hold_slack_ns,0.004343
 efa_top,max_delays_ns,0.941
 efa_top,period_ns,0.941
 efa_top,power_mw,6.84381
-efa_top,setup_slack_ns,0.008816
+efa_top,setup_slack_ns,0.055795
 efa_top,synth_cells,12999
 efa_top,timed_endpoints,41301
-efa_top,wire_length_um,419100
+efa_top,wire_length_um,419061
