@@ -23,3 +23,5 @@ release_1,b7c3106,efa_part,whole sign-off at the release bars,0.0243,0.0,0.0089,
 release_1,b7c3106,efa_top,whole sign-off at the release bars,0.0812,0.0,0.0048,0,0,3710,"release 1.0 from a clean checkout: SIGNOFF PASS, 29 checks; own checks pass; make release 93 min"
 release_2,2326bf0,efa_part,whole sign-off at the release bars,0.0229,0.0,0.0094,0,0,,"SIGNOFF PASS, 29 checks; clock cells on their own M5 straps; IR 1.25x VDD 0.241% VSS 0.239%; 18 of 18 hot spots of b7c3106 cleared"
 release_2,2326bf0,efa_top,whole sign-off at the release bars,0.0088,0.0,0.0056,0,0,3634,"SIGNOFF PASS, 29 checks; M7 over the partitions every 1.8 um; IR 1.25x VDD 0.419% VSS 0.514%; 22 of 24 hot spots cleared; make release exit 2 (activity step killed out of memory, redone by the IR step)"
+release_3,72b8e01,efa_part,whole sign-off at the release bars,0.0229,0.0,0.0094,0,0,,"SIGNOFF PASS, 29 checks; databases as at 2326bf0; IR 1.25x VDD 0.241% VSS 0.239%; 18 of 18 hot spots of b7c3106 cleared"
+release_3,72b8e01,efa_top,whole sign-off at the release bars,0.0558,0.0,0.0043,0,0,3642,"SIGNOFF PASS, 29 checks; own checks pass; register tree leaves spread, port hold one corner to a session with delay buffers on the inputs' nets; flat setup +16.2 ps; IR 1.25x VDD 0.392% VSS 0.515%; 24 of 24 top hot spots cleared; make release exit 0 in 127 min"
