@@ -261,8 +261,9 @@ bump at three points on every M9 strap of its net within its 16 um pad
 
 M9 straps run north and south and M8 straps east and west, 1.6 um wide with VDD and VSS
 alternating and each net every 5.2 um. M8 and M9 carry power only. Below them, M7 straps
-(0.544 um, each net every 10.8 um) reach the partitions' M6 supply pins, and M5 straps every
-2.7 um feed the cell rails of the spine.
+(0.544 um, each net every 1.8 um, and every 5.4 um over partition 0, where the host wires
+climb on M7) reach the partitions' M6 supply pins, and M5 straps every 2.7 um (1.35 um under
+the host units) feed the cell rails of the spine.
 
 The load is the bench's power-virus workload, simulated on the final netlists for its
 activity, with each SRAM
@@ -297,23 +298,24 @@ The project's IR script (``make check-ir``) gives the static drop at 1.25 times 
      - VSS
      - share of the 3%
    * - partition, from its M6 pins
-     - release
-     - 2.460 mV (0.351%)
-     - 2.281 mV (0.326%)
+     - 72b8e01
+     - 1.685 mV (0.241%)
+     - 1.673 mV (0.239%)
      - 0.40%
    * - top, from the bumps to the partition pins
-     - release
-     - 3.691 mV (0.527%)
-     - 6.362 mV (0.909%)
+     - 72b8e01
+     - 2.747 mV (0.392%)
+     - 3.607 mV (0.515%)
      - 2.60%
    * - both levels
-     - release
-     - 0.879%
-     - 1.235%
+     - 72b8e01
+     - 0.633%
+     - 0.754%
      - 3%
 
-The worst VSS nodes lie at the far column's supply pins near the east edge, and the worst VDD
-tile at the trunk's middle buffer in the spine. Maps and hot-spot lists are in
+These figures are from the release run of commit 72b8e01 (``runs/release_3.rst``), whose load
+at 1x is 482.1 mW. The worst top tiles of both rails lie at a leaf buffer of column 1's
+register tap in the spine, and the far column's VSS pins follow at 3.49 mV. Maps and hot-spot lists are in
 ``doc/ir_drop.rst``. The sign-off command's own IR check of the top (0.294% VDD, 0.261% VSS at
 1x) counts only the top's own 6.8 mW, with no power for the partitions. The chip's own grid and package drop come on top of these figures.
 
@@ -475,14 +477,16 @@ Sign-off state
 ==============
 
 Both levels pass their whole sign-off runs at the release bars (``SIGNOFF PASS``, 29 checks
-each) in the release run of commit b7c3106 (``runs/release_1.rst``), and ``signoff/pending``
-is empty. The partition has a worst setup slack of +24.3 ps at SS and a worst hold slack of
+each) in the release run of commit b7c3106 (``runs/release_1.rst``) and again in that of commit
+72b8e01 (``runs/release_3.rst``), and ``signoff/pending`` is empty. The figures in the rest of
+this paragraph are those of release 1.0. The partition has a worst setup slack of +24.3 ps at SS and a worst hold slack of
 +8.9 ps at FF over its modes. The top has +81.2 ps of setup and +4.8 ps of hold (shift, FF;
 +8.4 ps in func and bist), with every port register within 14.2 ps of the mean arrival and
 no pin over the slew limit. The project's flat timing across both levels has +17.5 ps of setup
 at SS and +8.9 ps of hold at FF, and the core clock reaches its latest register 517.5 ps after
-the pin. The IR hot spots of the release are listed but not cleared locally
-(``doc/ir_drop.rst``).
+the pin. At commit 72b8e01 the top has +55.8 ps of setup at SS and +4.3 ps of hold at FF,
+flat timing +16.2 ps and +9.1 ps, and the core clock reaches its latest register at 512.4 ps.
+The IR hot spots of release 1.0 are all cleared at that commit (``doc/ir_drop.rst``).
 
 Hand-off views
 ==============

@@ -10,6 +10,50 @@ as 0.40% inside a partition, from its M6 pins, and 2.60% in the top, from the bu
 partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run are
 in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in ``doc/ir/estimate``.
 
+Host leaves spread, commit 72b8e01
+==================================
+
+The two tiles that stayed over the bar at commit 2326bf0 hold leaf buffers of the host's
+register tree. The host units are packed along the south edge of the spine under column 0,
+over 90% of the rows in a 10 um window, while the spine's upper half there is nearly empty, and
+each leaf buffer draws about 22 uW at 1x, the most of any cell there. In trials on the routed
+database of 2326bf0, lossless M1 and M2 rails took those tiles under 1.1 mV, and lossless M5 or
+a lossless M5 to M8 stack took them only to about 1.8 and 1.6 mV, so the rails beside the leaves
+carried most of the drop. The earlier note that blamed the result stream's port buffers beside
+them was wrong.
+
+The top's tree stage now moves each buffer of the register taps' trees whose 10 um by 10-row
+window is over 85% full to the nearest place under 80% full, within 10 um and 5 um or more
+from the other buffers (``flow/leaf_spreading.tcl``), after its repairs and before the clock
+cell supply step. In the release run of commit 72b8e01 (``runs/release_3.rst``) 23 of 89
+buffers moved.
+
+.. list-table:: Worst drop per rail at 1.25x, release runs
+   :header-rows: 1
+
+   * - level, rail
+     - b7c3106
+     - 2326bf0
+     - 72b8e01
+   * - partition VDD, VSS
+     - 0.351%, 0.326%
+     - 0.241%, 0.239%
+     - 0.241%, 0.239%
+   * - top VDD, VSS
+     - 0.527%, 0.909%
+     - 0.419%, 0.514%
+     - 0.392%, 0.515%
+   * - both levels VDD, VSS
+     - 0.879%, 1.235%
+     - 0.659%, 0.753%
+     - 0.633%, 0.754%
+
+All 42 hot spots of release 1.0 are cleared against that run's bars: 18 in the partition, 13
+top VDD and 11 top VSS. The host tiles 80,130 and 75,125 fell from 3.210 and 3.121 mV at
+b7c3106 and 2.869 and 2.859 mV at 2326bf0 to 2.289 and 2.217 mV. The top's worst VDD tile is
+now 315,125 at 2.747 mV, a leaf of column 1's register tap. The lists are in
+``runs/release_3/``.
+
 Hot spots cleared, commit 2326bf0
 =================================
 
@@ -26,8 +70,7 @@ partition VDD 0.241% and VSS 0.239%, top VDD 0.419% and VSS 0.514%, and both lev
 that run and lists its drop before and after, in ``runs/release_2/``. All 18 partition hot
 spots and all 11 top VSS hot spots are cleared, and 11 of the 13 top VDD hot spots. The tiles
 80,130 and 75,125 of the host's register tree stay over the bar (2.869 and 2.859 mV against
-2.839 mV, from 3.210 and 3.121 mV). Their leaf buffers stand beside three rows of BUFx12f port
-buffers of the result stream, and spreading that tree's leaves is the next fix.
+2.839 mV, from 3.210 and 3.121 mV). The section above clears them.
 
 Release 1.0, commit b7c3106
 ===========================
