@@ -98,6 +98,9 @@ endif
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each corner go to build/LEVEL/abstract.
 ABSTRACT_ENV = $(if $(filter efa_top,$(LEVEL)),$(TOP_LAYOUT_ENV),$(LAYOUT_ENV))
+# The partition also gets a view for each mode whose case analysis differs (bist has the
+# functional mode's), which the hand-off and the flat timing check read.
+VIEW_MODES := $(if $(filter efa_part,$(LEVEL)),func shift)
 # Each corner's Liberty view is written in a session of its own, from constraints without the
 # port drivers: with several corners loaded every view would take the slow clock-to-output, and
 # a driver on the clock port would be counted into every arc.
@@ -108,6 +111,11 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstracts.stamp
 		$(ABSTRACT_ENV) SDC=$(BUILD)/abstract/$(LEVEL).sdc CORNER=$$corner $(LAYOUT) -log $(BUILD)/abstract_$$corner.log flow/abstracts.tcl > /dev/null \
 			|| { tail -30 $(BUILD)/abstract_$$corner.log; exit 1; }; \
 	done
+	for mode in $(VIEW_MODES); do for corner in slow typical fast; do \
+		$(ABSTRACT_ENV) EFA_MODE=$$mode SDC=$(BUILD)/abstract/$(LEVEL).sdc CORNER=$$corner $(LAYOUT) \
+			-log $(BUILD)/abstract_$${mode}_$$corner.log flow/abstracts.tcl > /dev/null \
+			|| { tail -30 $(BUILD)/abstract_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 # TOP LEVEL
 # The partitions are macros at the top, read from the routed partition's views, which the

@@ -11,6 +11,19 @@ source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 set views $::env(RESULTS)/abstract
 
+# TIMING VIEW OF ONE MODE
+# A test or functional mode's view holds that mode's case analysis, so that the scan and test
+# inputs carry the checks that the layout mode's view leaves out. It reads the parasitics that
+# the layout mode's session of the same corner wrote.
+if {$::env(EFA_MODE) ne "flow"} {
+    read_spef $views/$::env(TOP)_$corner.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    write_timing_model -library_name $::env(TOP)_$::env(EFA_MODE)_$corner -cell_name $::env(TOP) \
+        $views/$::env(TOP)_$::env(EFA_MODE)_$corner.lib
+    exit
+}
+
 # PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/$::env(TOP)_$corner.spef
