@@ -604,6 +604,76 @@ The minimum delays are 0. The partition meets hold at its port registers against
 arrival at the mean clock edge, and the top repairs its station registers against the
 partition's earliest clock to output.
 
+Timing views against flat timing
+--------------------------------
+
+The top's sign-off times each partition by its timing view. The project's flat timing check
+times the top alone with the partition's view of each mode, then again with both netlists. On
+the boundary paths of every partition it compares the worst setup and hold slack of the two
+sessions for each group of pins (broadcast and reset, results and ``busy``, scan inputs, scan
+outputs, test inputs), and fails when they differ by more than 12 ps. The tolerance comes from
+these sources:
+
+- Input load. The view gives each input one capacitance, which the top's timer places at the end
+  of its own wire. Flat, the partition's wire from the pin to its first cell shields part of
+  that load from the top's driver, and its delay is also counted inside the view's setup and
+  hold arcs. The error is bounded by that wire's delay, about R C / 2, which is at most 11.6 ps
+  on the routed partition (``rst_n``, 1.35 kOhm and 17.2 fF). It makes the view pessimistic for
+  setup and optimistic for hold.
+- Tables and derates. The view's arcs are interpolated in slew and load, and carry the
+  partition's derates. On the outputs, where the input load does not arise, the two agree within
+  0.6 ps at SS and FF, derates included.
+- Common-point credit. The two registers of a boundary path sit in different levels, so their
+  clock paths part in the top's tree and both sessions give the same credit. The port delays are
+  the exception, because they count from the register nearest the mean clock arrival, which flat
+  can be a partition's register. Partition 6's scan outputs then got 51.5 ps of credit flat
+  against 28.7 ps with the views, and their setup slack differed by 27.6 ps, none of it the
+  view's. The check therefore counts the flat session's port delays from the top alone's
+  reference registers for the comparison, after the flat figures are taken.
+
+R C / 2 is an upper bound. On ``bc_data[35]`` (2.0 kOhm and 10.0 fF inside the partition,
+R C / 2 = 10.1 ps) the view reads 9.2 ps less setup slack than flat at SS and 7.7 ps at FF, so
+the bound leaves room for the tables' 0.6 ps. The figures below are the largest differences
+(view minus flat) over the eight partitions and the three modes, on the build of commit 833d860:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - broadcast and reset
+     - -9.2 ps
+     - +2.9 ps
+     - -7.7 ps
+     - +2.8 ps
+   * - results and ``busy``
+     - -0.6 ps
+     - +0.1 ps
+     - -0.1 ps
+     - -0.1 ps
+   * - scan inputs
+     - -6.1 ps
+     - +2.3 ps
+     - -4.9 ps
+     - +2.0 ps
+   * - scan outputs
+     - +0.2 ps
+     - -0.2 ps
+     - +0.6 ps
+     - -0.1 ps
+   * - ``scan_en``, ``test_mode``
+     - no path
+     - no path
+     - no path
+     - no path
+
+The test inputs have no path in either session, because every sign-off mode holds them constant.
+The tolerance rests on the partition's input wires as routed, so it must be derived again when a
+partition input's wire grows past about 11 ps of R C / 2.
+
 Partition power grid
 ====================
 

@@ -24,6 +24,7 @@ PART_SDC ?= constraints/efa_part.sdc
 ACTIVITY_DIR := build/checks/activity
 
 .PHONY: checks check-flat-timing check-flat-timing-part check-flat-timing-placed check-flat-timing-bad
+.PHONY: check-flat-timing-views-bad
 .PHONY: check-clock-arrival check-clock-arrival-part check-clock-arrival-placed check-clock-arrival-bad
 .PHONY: check-utilization check-utilization-part check-utilization-bad
 .PHONY: check-ir check-ir-part check-ir-top check-ir-bad
@@ -36,23 +37,27 @@ checks:
 
 # FLAT TIMING
 # One session for each mode and corner. At the top, a session of the top alone, with the
-# partition's timing view, first counts its own unconstrained endpoints. Every session runs, and
-# the target fails if any failed.
+# partition's timing view of the session's mode, first counts its own unconstrained endpoints and
+# times the partitions' boundary paths, which the flat session times again and compares. Every
+# session runs, and the target fails if any failed. Bist has the functional constraints, so it
+# takes the functional views.
 PART_VIEWS ?= build/efa_part/abstract
+VIEW_TOLERANCE_PS := 12
 
 define flat_timing
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@failed=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
-		run=$(CHECKS_DIR)/$(1)/$$mode.$$corner; rm -f $$run.txt $$run.alone; \
+		run=$(CHECKS_DIR)/$(1)/$$mode.$$corner; rm -f $$run.txt $$run.alone $$run.alone.sdc; \
+		case $$mode in shift) view=shift;; *) view=func;; esac; \
 		baseline=; if [ -n "$(5)" ]; then \
 			baseline=$$run.alone; \
 			TOP=$(2) MODE=$$mode CORNER=$$corner SDC=$(3) NETLISTS="$(4)" TOP_SPEF=$(6) REPORT=$$run.txt \
-			PARTITION_LIB=$(PART_VIEWS)/efa_part_$$corner.lib BASELINE_OUT=$$baseline \
+			PARTITION_LIB=$(PART_VIEWS)/efa_part_$${view}_$$corner.lib BASELINE_OUT=$$baseline \
 			$(CHECK_LAYOUT) -log $$run.alone.log scripts/flat_timing.tcl > /dev/null \
 			|| { failed=1; echo "$(2) $$mode $$corner: the top alone did not run"; tail -2 $$run.alone.log; continue; }; \
 		fi; \
 		TOP=$(2) MODE=$$mode CORNER=$$corner SDC=$(3) NETLISTS="$(4) $(5)" TOP_SPEF=$(6) PARTITION_SPEF=$(7) \
-		BASELINE=$$baseline REPORT=$$run.txt \
+		BASELINE=$$baseline REPORT=$$run.txt VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 		$(CHECK_LAYOUT) -log $$run.log scripts/flat_timing.tcl > /dev/null || failed=1; \
 		cat $$run.txt 2>/dev/null || { failed=1; echo "$(2) $$mode $$corner: did not run"; tail -2 $$run.log; }; \
 	done; done; exit $$failed
@@ -79,6 +84,15 @@ check-flat-timing-placed: $(CHECKS_DIR)/top_placed.spef
 check-flat-timing-bad:
 	$(MAKE) --no-print-directory check-flat-timing-part CHECK_MODES=func CHECK_CORNERS=slow \
 		CHECKS_DIR=$(CHECKS_DIR)/bad PART_SDC=tests/cases/bad_flat_timing.sdc
+
+# The bad view of the functional mode at SS has the setup arcs of bc_data[35], the worst broadcast
+# input of partition 6, 20 ps larger, beyond the tolerance.
+check-flat-timing-views-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/views
+	python3 tests/cases/bad_view_setup.py --pin 'bc_data[35]' --shift 20 \
+		$(PART_VIEWS)/efa_part_func_slow.lib $(CHECKS_DIR)/bad/views/efa_part_func_slow.lib
+	$(MAKE) --no-print-directory check-flat-timing CHECK_MODES=func CHECK_CORNERS=slow \
+		CHECKS_DIR=$(CHECKS_DIR)/bad PART_VIEWS=$(CHECKS_DIR)/bad/views
 
 # CLOCK ARRIVAL
 # Insertion delay and skew at SS in the functional mode, from the flat session. The partition

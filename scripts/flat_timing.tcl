@@ -73,8 +73,8 @@ foreach file $netlists {
 }
 link_design $top
 set partitions {}
-if {$top ne "efa_part" && $baseline_out eq ""} {
-    if {$partition_spef eq ""} {
+if {$top ne "efa_part"} {
+    if {$baseline_out eq "" && $partition_spef eq ""} {
         error "flat timing: PARTITION_SPEF is not set"
     }
     set partitions [lsort [lmap cell [get_cells -quiet -hierarchical -filter "ref_name == efa_part"] { get_full_name $cell }]]
@@ -90,8 +90,10 @@ if {$top ne "efa_part" && $baseline_out eq ""} {
 proc read_parasitics {} {
     utl::teeStringBegin
     read_spef $::top_spef
-    foreach instance $::partitions {
-        read_spef -path $instance $::partition_spef
+    if {$::partition_spef ne ""} {
+        foreach instance $::partitions {
+            read_spef -path $instance $::partition_spef
+        }
     }
     set warnings [regexp -all -inline {\[WARNING [^\n]*} [utl::teeStringEnd]]
     if {[llength $warnings]} {
@@ -175,19 +177,100 @@ if {[string trim $setup_check] ne ""} {
     }
 }
 puts $setup_check
+
+# BOUNDARY PATHS
+# Worst setup and hold slack of each partition's boundary paths, for each group of its pins. With
+# the partition's view they end at its input pins or pass its output pins. Flat they pass the same
+# hierarchical pins into or out of its registers. Every pin but the clock is in one group.
+set boundary_groups {
+    broadcast {bc_* rst_n}
+    results {res_* busy}
+    scan_in {scan_in*}
+    scan_out {scan_out*}
+    test {scan_en test_mode}
+}
+suppress_message STA 3440
+
+proc boundary_worst_slack {option pins delay} {
+    set worst none
+    foreach path_end [find_timing_paths $option $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc boundary_slacks {view} {
+    set rows {}
+    foreach instance $::partitions {
+        set cell [get_cells $instance]
+        set members [dict create]
+        foreach pin [get_pins -of_objects $cell] {
+            set name [get_property $pin name]
+            if {$name eq "clk"} {
+                continue
+            }
+            set found ""
+            foreach {group patterns} $::boundary_groups {
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} {
+                        set found $group
+                    }
+                }
+            }
+            if {$found eq ""} {
+                error "flat timing: $instance/$name is in no group of boundary pins"
+            }
+            dict lappend members $found $pin
+        }
+        foreach {group patterns} $::boundary_groups {
+            if {![dict exists $members $group]} {
+                error "flat timing: $instance has no pin of the group $group"
+            }
+            set pins [dict get $members $group]
+            set direction [lsort -unique [lmap pin $pins { get_property $pin direction }]]
+            if {$direction eq "input" && $view} {
+                set option -to
+            } elseif {$direction in {input output}} {
+                set option -through
+            } else {
+                error "flat timing: $instance group $group has pins of direction $direction"
+            }
+            lappend rows [list $instance $group [boundary_worst_slack $option $pins max] [boundary_worst_slack $option $pins min]]
+        }
+    }
+    return $rows
+}
+
+# The top alone writes its count, its boundary slacks and its constraints as timed for the flat
+# session.
 if {$baseline_out ne ""} {
+    set boundary [boundary_slacks 1]
+    write_sdc -digits 4 $baseline_out.sdc
     set out [open $baseline_out w]
     puts $out "unconstrained $unconstrained"
+    foreach row $boundary {
+        puts $out "boundary [join $row]"
+    }
     close $out
     exit 0
 }
 set max_unconstrained 0
+set view_boundary {}
 if {[info exists ::env(BASELINE)] && $::env(BASELINE) ne ""} {
     set file [open [require_file $::env(BASELINE)]]
-    set row [gets $file]
+    set rows [split [string trimright [read $file] \n] \n]
     close $file
-    if {![regexp {^unconstrained (\d+)$} $row -> max_unconstrained]} {
-        error "flat timing: cannot read $::env(BASELINE): $row"
+    if {![regexp {^unconstrained (\d+)$} [lindex $rows 0] -> max_unconstrained]} {
+        error "flat timing: cannot read $::env(BASELINE): [lindex $rows 0]"
+    }
+    foreach row [lrange $rows 1 end] {
+        if {![regexp {^boundary (\S+) (\S+) (-?[0-9.]+|none) (-?[0-9.]+|none)$} $row -> instance group setup hold]} {
+            error "flat timing: cannot read $::env(BASELINE): $row"
+        }
+        lappend view_boundary [list $instance $group $setup $hold]
     }
 }
 
@@ -209,6 +292,90 @@ report_checks -path_delay min -digits 1 -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# PORT REFERENCES
+# The top's port delays count from the register nearest the mean clock arrival, which flat can be
+# a partition's register, hidden by the view. For the comparison only, after the figures above,
+# the flat session counts them from the top alone's reference registers, as written there.
+set boundary {}
+if {[llength $partitions]} {
+    set file [open [require_file [require BASELINE].sdc]]
+    set port_delays {}
+    set port_rows {}
+    foreach row [split [read $file] \n] {
+        if {[regexp {^set_(input|output)_delay } $row]} {
+            if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] (-clock_fall )?.*\[get_ports \{(\S+)\}\]$} $row -> direction clock fall port]} {
+                error "flat timing: cannot read the port delay $row"
+            }
+            dict set port_delays [list $direction $clock [string trim $fall] $port] 1
+            lappend port_rows $row
+        }
+    }
+    close $file
+    foreach key [dict keys $port_delays] {
+        lassign $key direction clock fall port
+        unset_${direction}_delay -clock $clock {*}$fall [get_ports $port]
+    }
+    foreach row $port_rows {
+        eval $row
+    }
+    set boundary [boundary_slacks 0]
+}
+
+# VIEWS AGAINST FLAT
+# A group with paths in one session and none in the other fails, as does a difference beyond the
+# tolerance.
+set view_faults {}
+set view_table {}
+set view_summary ""
+if {[llength $boundary]} {
+    set tolerance [require VIEW_TOLERANCE_PS]
+    if {[llength $view_boundary] != [llength $boundary]} {
+        error "flat timing: [llength $view_boundary] boundary groups timed with the view, [llength $boundary] flat"
+    }
+    set worst_difference -1
+    set worst_place ""
+    set compared 0
+    set no_path 0
+    lappend view_table [format "%-20s %-10s %10s %9s %10s %10s %9s %10s" partition group "setup view" flat difference "hold view" flat difference]
+    foreach view_row $view_boundary flat_row $boundary {
+        lassign $flat_row instance group flat_setup flat_hold
+        if {[lrange $view_row 0 1] ne [list $instance $group]} {
+            error "flat timing: boundary groups differ between the sessions: [lrange $view_row 0 1], $instance $group"
+        }
+        set cells [list $instance $group]
+        foreach check {setup hold} view_slack [lrange $view_row 2 3] flat_slack [list $flat_setup $flat_hold] {
+            if {$view_slack eq "none" && $flat_slack eq "none"} {
+                lappend cells - - "no path"
+                incr no_path
+            } elseif {$view_slack eq "none" || $flat_slack eq "none"} {
+                set missing [expr {$view_slack eq "none" ? "with the view" : "flat"}]
+                lappend cells {*}[lmap slack [list $view_slack $flat_slack] {
+                    expr {$slack eq "none" ? "none" : [format %.1f $slack]}
+                }] "no path $missing"
+                lappend view_faults "$instance $group $check has no path $missing"
+            } else {
+                set difference [expr {$view_slack - $flat_slack}]
+                lappend cells [format %.1f $view_slack] [format %.1f $flat_slack] [format %+.1f $difference]
+                incr compared
+                if {abs($difference) > $worst_difference} {
+                    set worst_difference [expr {abs($difference)}]
+                    set worst_place "$check, $instance $group"
+                }
+                if {abs($difference) > $tolerance} {
+                    lappend view_faults [format "%s %s %s view %.1f ps flat %.1f ps, %+.1f ps beyond %s ps" \
+                        $instance $group $check $view_slack $flat_slack $difference $tolerance]
+                }
+            }
+        }
+        lappend view_table [format "%-20s %-10s %10s %9s %10s %10s %9s %10s" {*}$cells]
+    }
+    if {!$compared} {
+        error "flat timing: no boundary path was timed in both sessions"
+    }
+    set view_summary [format "views against flat %s %s %s: worst difference %.1f ps (%s), tolerance %s ps, %d slacks compared, %d with no path in either session, %s" \
+        $top $mode $corner $worst_difference $worst_place $tolerance $compared $no_path [expr {[llength $view_faults] ? "FAIL" : "PASS"}]]
+}
+
 # VERDICT
 set faults {}
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
@@ -224,6 +391,7 @@ if {$unannotated > 0 || $partial > 0} {
 if {$unconstrained > $max_unconstrained} {
     lappend faults "$unconstrained unconstrained endpoints, $max_unconstrained with the levels timed alone"
 }
+lappend faults {*}$view_faults
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set line [format "%-6s %-5s %-5s setup_wns %9s setup_tns %10s hold_wns %9s hold_tns %10s unconstrained %d (alone %d) unannotated %d %s" \
     $top $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unconstrained $max_unconstrained [expr {$unannotated + $partial}] $verdict]
@@ -232,10 +400,19 @@ puts $out $line
 foreach fault $faults {
     puts $out "  $fault"
 }
+if {[llength $view_table]} {
+    puts $out "boundary slacks of $mode at $corner (ps), with the partition's view and flat, difference view minus flat"
+    puts $out [join $view_table \n]
+    puts $out $view_summary
+}
 close $out
 puts $line
 foreach fault $faults {
     puts "  $fault"
+}
+if {$view_summary ne ""} {
+    puts [join $view_table \n]
+    puts $view_summary
 }
 if {$verdict ne "PASS"} {
     exit 1
