@@ -279,3 +279,97 @@ the partition testbench, since the top reads ``busy`` only while its loader or B
        rises for a cycle and the fail bits are cleared once more.
      - The valid bits are three stages deep, and a reset of three cycles or more flushes
        them. Every partition reset lasts at least three cycles.
+
+The top's mutant check, on the RTL of commit 2dd8cc0 with the top's testbench, catches 28 of
+30 mutants and 16 of 20 control mutants. Each of its six survivors was applied to a copy of
+the RTL and every bench run was repeated in Verilator: all pass. These copies, and the
+instrumented runs and sweeps quoted below, were scratch work and are not kept in the
+repository. None of them changes a
+result, a register or a response beyond timing that the interface notes leave free, so none
+gets a test of its own. Mutant 23 leaves the loaded table as it is, because the
+bit it sets lies above the three components and the partition does not store it. Mutant 103
+only adds edges to the partition clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - #
+     - mutant
+     - effect
+     - why no specified input shows it
+   * - 17
+     - ``valid_product`` stuck at 1 in the slope stage of partition 0's ``rsqrt3``
+       (``efa_rsqrt.sv``, line 50)
+     - For s = 0 the inverse cube keeps the mantissa of T0[0] instead of being zero.
+     - s is zero only for d = 0 with eps^2 = 0. Every fd_k is then zero, and
+       n_k = mul(fd_k, y) is zero with the same exponent whatever the mantissa of y is. A
+       wrong force needs s = 0 with a nonzero d_k, which the specification's Newtonian branch
+       excludes, since the float has no underflow and a sum of positive squares is never
+       zero. The directed run sends d = 0 with eps^2 = 0 to every slot of partition 0 and
+       passes with the mutant.
+   * - 23
+     - ``op_data[52]`` of the table loader inverted (``efa_loader.sv``, line 85)
+     - Every table write carries a 1 in bit 52 of the bus word, which lies in bits 63:48,
+       above the three components.
+     - A table write stores ``{16'h0, cz, cy, cx}`` whatever bits 63:48 of the bus hold (the
+       specification's Operations, code 3, and Correction branch, step 5), and no later
+       operation reads the bit from a pipeline register. After a full table load and four
+       more ``TABLE_Z`` writes, all 64 SRAMs held the same words with and without the mutant.
+       Only a partition that stored bits 63:48 would show it.
+   * - 93
+     - ``west_busy`` stuck at 0 in the spine station of column 1 (``efa_spine_station.sv``,
+       line 71)
+     - The top never sees columns 1 to 3 busy, so the loader and BIST issue their first
+       operation without waiting for those partitions' busy.
+     - The partitions' busy outlasts its owner only after a table write. A batch closes with
+       its last result, which follows all of its operations, and a BIST run ends with the
+       results of its status drains. The loader's response count covers the write's arrival
+       at the farthest SRAMs, but its busy still travels west through the stations for up to
+       five cycles after the loader is idle. A second ``TABLE_Z`` write reaches the loader
+       only after that, even when offered during the first one's response, so only a TAP
+       BIST start can fall in this window. BIST then starts up to five cycles sooner, and
+       its operations follow the table write down the spine in order. In sweeps of TAP
+       starts against a ``TABLE_Z`` write, BIST waited up to five cycles for this busy
+       without the mutant, its end as polled through ``STATUS`` came up to six cycles
+       sooner with it, and ``STATUS`` and the fail bits after each run were the same. The
+       interface notes give a BIST run as about 5,200 cycles and fix no start latency. A
+       busy partition that the loader or BIST could meet needs an open batch, which refuses
+       both (the specification's Ownership of the partitions).
+   * - 95
+     - ``meta`` of the TAP start's synchronizer in BIST inverted (``efa_sync.sv``, line 10)
+     - The synchronized start toggle has the opposite level but changes in the same cycles,
+       so every TAP start is seen as before. Only start-up differs: from a start state of
+       all zeros or all ones it shows, in the third clk cycle, one change that the toggle
+       did not make.
+     - BIST starts on a change of the toggle, so only that change could start a run, and it
+       comes before the power-up reset that the specification requires (both resets
+       together for at least 16 core cycles, Resets). From all zeros the core reset's own
+       synchronizer still holds BIST in reset then. From all ones, with the resets high at
+       first, a run starts, and the power-up reset returns BIST and the register file to
+       idle, as it does from any state that the unmutated design powers up in. With
+       ``rst_n`` and ``trst_n`` low from time 0, as in the bench, nothing starts. A lasting
+       difference would need a TAP start in the first cycles of power-up that no power-up
+       reset follows.
+   * - 103
+     - ``pair`` inverted in the clock enable of partition 6 (``efa_part_control.sv``,
+       line 161)
+     - The pipeline clock also runs in cycles with no pair, idle ones included. In a cycle
+       with a pair it runs only when another term of the enable is true.
+     - Loads fill each partition's slots from slot 0 (the interface notes' Input stream), so
+       from the top a pair always comes with another term: slot 0's pair with the ``j`` in
+       the port register, and a later slot's pair with the previous slot's pair in stage 1.
+       An instrumented copy saw no pair without another term in the twelve runs. The
+       mutant therefore only adds edges, in cycles where each register behind the gate either
+       holds by its own enable (slot coordinates, j hold, E, S, accumulators, SRAM chip
+       enables) or carries data that no valid stage uses. No port or register shows the
+       gating, so the added edges show only in power. A lost edge needs a ``j`` to a
+       partition with slot 1 loaded and slot 0 not, which only a partition-level bench can
+       send.
+   * - 104
+     - ``!part_busy`` stuck at 1 in BIST's wait for idle partitions (``efa_mbist.sv``,
+       line 176)
+     - BIST waits only for the loader, not for the partitions' busy.
+     - As for mutant 93, which has the same effect on BIST: the partitions can be busy then
+       only with the last table write, which has already reached every SRAM, and BIST starts
+       up to five cycles sooner.
