@@ -57,12 +57,13 @@ output_pct = [0.0, 25.0]
 [vars]
 partition_views = "build/efa_part/abstract"
 
+# The partition is a hardened block: its RTL stands in the top's design, and its own whole run
+# (the report) must have passed on the same GDS and RTL. The decks take its layout from that run.
 [[macro]]
 name = "efa_part"
 lef = "$partition_views/efa_part.lef"
 gds = "build/efa_part/final.gds"
 lib = { slow = "$partition_views/efa_part_slow.lib", typical = "$partition_views/efa_part_typical.lib", fast = "$partition_views/efa_part_fast.lib" }
-netlist = "$partition_views/efa_part.v"
 report = "build/signoff_part/report.json"
 
 [[macro]]
