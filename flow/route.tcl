@@ -18,6 +18,14 @@ set strip [expr {round($pin_access_depth * [$block getDbUnitsPerMicron])}]
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
     [$die xMin] [expr {[$die yMax] - $strip}] [$die xMax] [$die yMax]
 
+# The LEF gives the top every shape within 1 um of this edge as an obstruction, a pin's own wire
+# too. A pin whose wire ran 2.2 um down its M5 track left the top's router a spacing violation
+# beside it in every placement, so M5 is closed in that band below the strip, and each pin
+# leaves on M4 within it.
+set edge_detail [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [$die xMin] [expr {[$die yMax] - $edge_detail}] [$die xMax] [expr {[$die yMax] - $strip}]
+
 # GLOBAL ROUTE
 # The stage stops here on any overflow, before the detailed route is paid for.
 global_route -congestion_report_file $::env(RESULTS)/route_congestion.rpt -verbose
