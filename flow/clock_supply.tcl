@@ -134,6 +134,10 @@ proc align_clock_cells {pattern} {
 }
 
 proc clock_buffer_straps {pattern keep_out upper_layer} {
+    cell_straps [clock_cells $pattern] $keep_out $upper_layer "clock cells"
+}
+
+proc cell_straps {cells keep_out upper_layer label} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set m5 [[ord::get_db_tech] findLayer M5]
@@ -161,12 +165,13 @@ proc clock_buffer_straps {pattern keep_out upper_layer} {
     set half_width [expr {$width / 2}]
     set upper [dict create VDD [strap_centres VDD $upper_layer] VSS [strap_centres VSS $upper_layer]]
     set upper_half_width $::strap_half_width
+    set m5_boxes [dict create VDD [m5_strap_boxes VDD] VSS [m5_strap_boxes VSS]]
 
     set added 0
     set extended 0
     set covered 0
     set blocked 0
-    foreach inst [clock_cells $pattern] {
+    foreach inst $cells {
         set box [$inst getBBox]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         set quarter [expr {round(double($centre - $first_vss - $vdd_offset / 2.0) / ($pitch / 4.0))}]
@@ -217,7 +222,7 @@ proc clock_buffer_straps {pattern keep_out upper_layer} {
             lassign $span south north
             set on_track 0
             set over_cell 0
-            foreach strap [m5_strap_boxes $net] {
+            foreach strap [dict get $m5_boxes $net] {
                 if {abs(([$strap xMin] + [$strap xMax]) / 2 - $x) <= 1} {
                     set on_track 1
                     if {[$strap yMin] <= [$box yMin] && [$strap yMax] >= [$box yMax]} {
@@ -229,8 +234,8 @@ proc clock_buffer_straps {pattern keep_out upper_layer} {
                 incr covered
                 continue
             }
-            odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m5 \
-                [expr {$x - $half_width}] $south [expr {$x + $half_width}] $north STRIPE
+            dict lappend m5_boxes $net [odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m5 \
+                [expr {$x - $half_width}] $south [expr {$x + $half_width}] $north STRIPE]
             if {$on_track} {
                 incr extended
             } else {
@@ -238,5 +243,5 @@ proc clock_buffer_straps {pattern keep_out upper_layer} {
             }
         }
     }
-    puts "clock supply: $added M5 straps added and $extended extended over clock cells, $covered already over them, $blocked kept out"
+    puts "supply straps: $added M5 straps added and $extended extended over [llength $cells] $label, $covered already over them, $blocked kept out"
 }

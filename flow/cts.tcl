@@ -137,7 +137,31 @@ foreach inst [$block getInsts] {
 # The signal pins' band along the north edge
 set die [$block getDieArea]
 lappend keep_out [list [$die xMin] [$die xMax] [expr {[$die yMax] - 2 * $dbu}] [$die yMax]]
-clock_buffer_straps $clock_supply_cells $keep_out M6
+
+# SRAM DRIVER SUPPLY
+# The drivers of each SRAM's address and control pins stand together at the end of the channel
+# rows beside its pins and switch at every access. They held the partition's worst drop in the
+# channels until they got the same short straps as the clock cells. Both sets are strapped in
+# one pass, which reads the grid's pitch before any short strap is drawn.
+set sram_drivers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![regexp {^(addr_in\[[0-9]+\]|ce_in|we_in)$} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend sram_drivers [$driver getInst]
+            }
+        }
+    }
+}
+cell_straps [concat [clock_cells $clock_supply_cells] [lsort -unique $sram_drivers]] $keep_out M6 \
+    "clock cells and SRAM drivers"
 pdngen -reset
 define_pdn_grid -name clock_straps -existing
 add_pdn_connect -grid clock_straps -layers {M2 M5}

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import re
 import statistics
 import sys
 
@@ -57,10 +58,47 @@ def tile_name(key):
     return key if isinstance(key, str) else "{:g},{:g}".format(key[0] * TILE_UM, key[1] * TILE_UM)
 
 
+# EARLIER LISTS
+# A committed output of this script keeps, for each rail, the bar and the hot spots of the run
+# before its fixes, so that they can be held again after that run's files are gone.
+def read_before_list(path, rail):
+    bar = None
+    hot = []
+    expected = None
+    try:
+        with open(path) as text:
+            lines = text.read().splitlines()
+    except OSError as error:
+        fail("cannot read {}: {}".format(path, error))
+    for index, line in enumerate(lines):
+        match = re.match(r"^{} before: bar ([0-9.]+), ([0-9]+) hot spots$".format(rail), line)
+        if not match:
+            continue
+        bar = float(match.group(1))
+        expected = int(match.group(2))
+        for entry in lines[index + 1:index + 1 + expected]:
+            spot = re.match(r"^  (\S+) before ([0-9.]+) \((\S+)\) after ", entry)
+            if not spot:
+                fail("{}: unparsed line '{}'".format(path, entry))
+            name = spot.group(1)
+            if re.match(r"^[0-9.]+,[0-9.]+$", name):
+                x, y = (float(value) for value in name.split(","))
+                key = (int(x // TILE_UM), int(y // TILE_UM))
+            else:
+                key = name
+            hot.append((float(spot.group(2)), key, spot.group(3)))
+        break
+    if bar is None or len(hot) != expected or not hot:
+        fail("{} holds no complete {} 'before' list".format(path, rail))
+    return bar, hot
+
+
 # ARGUMENTS
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True, help="an IR run's folder, with RAIL.voltage.csv")
 parser.add_argument("--before", help="the run before the fixes: its hot spots are held to its own bar")
+parser.add_argument("--before-list", help="an earlier output of this script with a 'before' list, whose "
+                    "hot spots and bars are held again")
 parser.add_argument("--supply", type=float, default=0.7)
 parser.add_argument("--scale", type=float, default=1.25)
 arguments = parser.parse_args()
@@ -89,4 +127,17 @@ for rail in ("VDD", "VSS"):
             cleared += status == "cleared"
             print("  {} before {:.3f} ({}) after {:.3f} ({}) {}".format(
                 tile_name(key), drop, before_pin[key], after, worst_pin[key], status))
+        print("{} cleared {} of {}".format(rail, cleared, len(before_hot)))
+    elif arguments.before_list:
+        before_bar, before_hot = read_before_list(arguments.before_list, rail)
+        cleared = 0
+        print("{} before: bar {:.3f}, {} hot spots".format(rail, before_bar, len(before_hot)))
+        for drop, key, pin in before_hot:
+            if key not in tiles:
+                fail("{} tile {} of the run before has no pin in this run".format(rail, tile_name(key)))
+            after = tiles[key]
+            status = "cleared" if after < before_bar else "not cleared"
+            cleared += status == "cleared"
+            print("  {} before {:.3f} ({}) after {:.3f} ({}) {}".format(
+                tile_name(key), drop, pin, after, worst_pin[key], status))
         print("{} cleared {} of {}".format(rail, cleared, len(before_hot)))
