@@ -497,23 +497,88 @@ levels:
 - the merged GDS of the top with its eight partitions
 - the LEF abstract of ``efa_top``
 - Liberty models of ``efa_top`` at SS, TT and FF
+- the partition's Liberty models at SS, TT and FF, in the layout mode and in each test mode
 - the netlists of ``efa_top`` and ``efa_part``
 - SPEF for each corner
 - a hand-off SDC for each mode (func, shift and bist) and each corner
 
-The hand-off SDC is plain SDC and sources nothing. Where the block's own constraints count a
-budget from the register nearest the mean clock arrival, the hand-off file counts it from a
-virtual clock (``clk_outside``, ``axi_clk_outside``, ``tck_outside``) whose early and late
-source latency is that register's arrival at the file's corner, so each corner has its own
-file. Applied to the final netlist and SPEF of the release, hold on the worst paths and every
-figure in shift agree with sign-off within 4.8 ps, but in the functional mode at SS the
-file is conservative: the outside clock carries the reference register's whole early and late
-spread (64.7 ps), which the block's own constraints partly cancel along the trunk that the
-reference shares with the port registers. Its worst setup is 24.3 ps under sign-off's, and at
-the output ports setup and hold are 43 to 67 ps under it (``runs/efa_top_handoff_2.rst``). On
-commit 1a27344 the two agreed within 7.4 ps (``runs/efa_top_handoff_1.rst``). The top's LEF
-keeps M1 to M7 closed over the block and gives the M8 and M9 straps of ``VDD`` and ``VSS`` as
-supply pins, so that bumps can be placed from it. The Liberty models come from the timer's
-model writer, which leaves out exceptions given with ``-through`` or ``-to``, so they may be
-tighter than the block. They are written with the test inputs free, so ``scan_en`` and
-``test_mode`` carry no timing checks in them.
+The top's LEF keeps M1 to M7 closed over the block and gives the M8 and M9 straps of ``VDD``
+and ``VSS`` as supply pins, so that bumps can be placed from it. The top's SPEF is sign-off's
+own extraction, the one that its timing judged. The flow's extraction of the same layout puts
+the core clock about 14 ps earlier at SS.
+
+Timing views
+------------
+
+Every Liberty model comes from the timer's model writer, in a session of one corner, from
+constraints without the port drivers. The writer leaves out exceptions given with
+``-through`` or ``-to``, so a model may be tighter than the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - written with
+     - read by
+   * - ``efa_top_CORNER.lib``
+     - the layout mode, whose constraints take ``scan_en`` and ``test_mode`` as false-path
+       starts, so neither pin has a timing check
+     - chip integration in every mode
+   * - ``efa_part_CORNER.lib``
+     - the layout mode, with the test inputs free and no case analysis
+     - the top's flow and the sign-off command
+   * - ``efa_part_func_CORNER.lib``
+     - the functional mode's constraints, with ``scan_en`` and ``test_mode`` held low
+     - timing the top in func and bist (bist has the functional constraints)
+   * - ``efa_part_shift_CORNER.lib``
+     - the shift mode's constraints, with ``scan_en`` and ``test_mode`` held high
+     - timing the top in shift
+
+The layout-mode view of the partition does carry setup and hold checks on ``scan_en`` and
+``test_mode`` against the rising edge of ``clk``, because these inputs are free while it is
+written. The per-mode views hold both inputs constant by case analysis, so they have no arc on
+either pin. The hand-off reads every view back: the LEF's signal pins must all have a timing
+pin, and each set links as one instance of each block.
+
+Hand-off constraints
+--------------------
+
+The hand-off SDC is plain SDC and sources nothing, one file for each mode and corner. The
+block's own constraints count each budget from a register nearest the mean clock arrival,
+given as the reference pin of the port delays. The hand-off file counts it from a virtual
+clock (``clk_outside``, ``axi_clk_outside``, ``tck_outside``) whose early and late source
+latency is the arrival of the register that sign-off counted from at that corner. Several
+registers lie within a fraction of a ps of the mean, and sign-off, with its own extraction,
+may take another one than the flow, so the hand-off takes sign-off's, as its constraints read
+them.
+
+Sign-off's timer does not time a port delay at a reference pin as it times one at a virtual
+clock:
+
+- An output delay counts from the reference's late arrival in a setup check and from its
+  early arrival in a hold check. A virtual clock gives the opposite, so each output's maximum
+  delay in the hand-off file is lower, and its minimum higher, than its budget by the
+  reference's early to late spread (69.0 ps for ``clk`` at SS).
+- An input delay of ``axi_clk``, whose reference path begins at the clock port, earns
+  reconvergence credit for the clock path that the reference shares with the AXI registers
+  (56.5 ps at SS). The hand-off file gives that credit to the AXI inputs in the same way.
+  The inputs of ``clk`` and ``tck`` earn none.
+
+The hand-off target applies each file alone to the final netlist and SPEF, in the open timer
+that sign-off runs, and takes the worst path of every endpoint, as sign-off's own table of
+endpoints (``timing/MODE/CORNER/sta.tsv`` beside its report) does. The comparison groups both
+tables by one rule. An output group takes the endpoints at its ports, and an input group takes
+the endpoints whose worst path starts at one of its ports. The worst setup and hold are the
+figures of sign-off's report. A difference over 5 ps, or a group with a figure on one side only,
+fails the target. On the working tree on 2dd8cc0 every mode, corner and group agrees within
+0.1 ps but the scan group's setup, which is 2.7 to 4.8 ps worse than sign-off's table on the
+paths into the partitions' ``scan_in`` pins (``runs/efa_top_handoff_3.rst``). The project's own
+constraints give the same figure there in our session, so the difference lies between the
+sessions, and we have not found its cause.
+
+The timing session reads sign-off's own copy of the ASAP7 sequential views. The clock arc of the
+stock clock-gate view carries a condition on its enables, and the timer gives the gate's output
+no clock while ``test_mode`` holds it open. With the stock views, every register behind one of
+the top's clock gates drops out of shift timing (5,740 setup endpoints at SS against sign-off's
+13,768), and so does the register that the shift budgets count from. An integrator who times
+the hand-off file in shift needs a clock-gate view without that condition as well.
