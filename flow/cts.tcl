@@ -139,10 +139,11 @@ set die [$block getDieArea]
 lappend keep_out [list [$die xMin] [$die xMax] [expr {[$die yMax] - 2 * $dbu}] [$die yMax]]
 
 # SRAM DRIVER SUPPLY
-# The drivers of each SRAM's address and control pins stand together at the end of the channel
-# rows beside its pins and switch at every access. They held the partition's worst drop in the
-# channels until they got the same short straps as the clock cells. Both sets are strapped in
-# one pass, which reads the grid's pitch before any short strap is drawn.
+# The drivers of the SRAMs' inputs (write data, address and control, which every SRAM of a
+# column reads) stand together at the end of the channel rows beside the pins and switch at
+# every access. They held the partition's worst drop in the channels until they got the same
+# short straps as the clock cells. Both sets are strapped in one pass, which reads the grid's
+# pitch before any short strap is drawn.
 set sram_drivers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
@@ -150,7 +151,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![regexp {^(addr_in\[[0-9]+\]|ce_in|we_in)$} [[$iterm getMTerm] getName]]} {
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
             continue
         }
         foreach driver [$net getITerms] {
@@ -160,8 +161,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-cell_straps [concat [clock_cells $clock_supply_cells] [lsort -unique $sram_drivers]] $keep_out M6 \
-    "clock cells and SRAM drivers"
+set strapped [clock_cells $clock_supply_cells]
+foreach inst [lsort -unique $sram_drivers] {
+    if {$inst ni $strapped} {
+        lappend strapped $inst
+    }
+}
+cell_straps $strapped $keep_out M6 "clock cells and SRAM drivers"
 pdngen -reset
 define_pdn_grid -name clock_straps -existing
 add_pdn_connect -grid clock_straps -layers {M2 M5}
