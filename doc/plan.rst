@@ -631,10 +631,11 @@ these sources:
   view's. The check therefore counts the flat session's port delays from the top alone's
   reference registers for the comparison, after the flat figures are taken.
 
-R C / 2 is an upper bound. On ``bc_data[35]`` (2.0 kOhm and 10.0 fF inside the partition,
-R C / 2 = 10.1 ps) the view reads 9.2 ps less setup slack than flat at SS and 7.7 ps at FF, so
-the bound leaves room for the tables' 0.6 ps. The figures below are the largest differences
-(view minus flat) over the eight partitions and the three modes, on the build of commit 833d860:
+R C / 2 is an upper bound. On a build of commit 833d860, ``bc_data[35]`` (2.0 kOhm and 10.0 fF
+inside the partition, R C / 2 = 10.1 ps) read 9.2 ps less setup slack with the view than flat
+at SS and 7.7 ps at FF, so the bound leaves room for the tables' 0.6 ps. The figures below are
+the largest differences (view minus flat) over the eight partitions and the three modes in the
+release run of commit 3e641d0 (``runs/release_4.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -645,24 +646,24 @@ the bound leaves room for the tables' 0.6 ps. The figures below are the largest 
      - setup at FF
      - hold at FF
    * - broadcast and reset
-     - -9.2 ps
+     - -8.3 ps
+     - +3.3 ps
+     - -7.3 ps
      - +2.9 ps
-     - -7.7 ps
-     - +2.8 ps
    * - results and ``busy``
      - -0.6 ps
      - +0.1 ps
-     - -0.1 ps
+     - -0.2 ps
      - -0.1 ps
    * - scan inputs
-     - -6.1 ps
-     - +2.3 ps
-     - -4.9 ps
-     - +2.0 ps
+     - -7.0 ps
+     - +3.5 ps
+     - -5.8 ps
+     - +2.8 ps
    * - scan outputs
-     - +0.2 ps
+     - +0.1 ps
      - -0.2 ps
-     - +0.6 ps
+     - +0.7 ps
      - -0.1 ps
    * - ``scan_en``, ``test_mode``
      - no path
