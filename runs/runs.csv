@@ -25,3 +25,8 @@ release_2,2326bf0,efa_part,whole sign-off at the release bars,0.0229,0.0,0.0094,
 release_2,2326bf0,efa_top,whole sign-off at the release bars,0.0088,0.0,0.0056,0,0,3634,"SIGNOFF PASS, 29 checks; M7 over the partitions every 1.8 um; IR 1.25x VDD 0.419% VSS 0.514%; 22 of 24 hot spots cleared; make release exit 2 (activity step killed out of memory, redone by the IR step)"
 release_3,72b8e01,efa_part,whole sign-off at the release bars,0.0229,0.0,0.0094,0,0,,"SIGNOFF PASS, 29 checks; databases as at 2326bf0; IR 1.25x VDD 0.241% VSS 0.239%; 18 of 18 hot spots of b7c3106 cleared"
 release_3,72b8e01,efa_top,whole sign-off at the release bars,0.0558,0.0,0.0043,0,0,3642,"SIGNOFF PASS, 29 checks; own checks pass; register tree leaves spread, port hold one corner to a session with delay buffers on the inputs' nets; flat setup +16.2 ps; IR 1.25x VDD 0.392% VSS 0.515%; 24 of 24 top hot spots cleared; make release exit 0 in 127 min"
+straps_a,442bf96,efa_part,whole sign-off,0.0208,0.0,0.0109,0,0,,"short straps over the SRAMs' address and control drivers by query; SIGNOFF PASS; IR 1.25x worst VDD 2.023 mV at a write-data driver; release 1.0 list cleared"
+straps_a,442bf96,efa_top,routed (slack clocks electrical),0.0226,0.0,0.0033,0,0,,"before the partition's M5 pin band (0aea1d1) the router left 8 M5 spacing violations, one at bc_data[120] of each placement; levels PASS; command IR 1x VSS 2.004% (limit 2.08)"
+straps_drive8,working tree,efa_top,routed (slack clocks electrical),-0.0135,,0.0030,0,0,,"straps also over every cell of drive 8 and more: partition IR 1.976 mV; top setup fails at s_valid; with a setup repair at SS in the ECO +5.8 ps; not kept"
+release_4,3e641d0,efa_part,whole sign-off at the release bars,0.0193,0.0,0.0086,0,0,,"SIGNOFF PASS, 28 checks (lock not applicable in the clone); straps over every SRAM input driver"
+release_4,3e641d0,efa_top,whole sign-off at the release bars,0.0457,0.0,0.0031,0,0,3633,"SIGNOFF PASS, 29 checks with levels (lock not applicable in the clone); own checks pass; flat setup +11.5 ps, views against flat 8.3 ps; IR 1.25x VDD 0.376% VSS 0.524%; command IR 1x 1.616%, 2.001%; hand-off SDC within 0.1 ps; make release exit 0 in 125 min"
