@@ -10,9 +10,10 @@ the register file, the table loader, the memory BIST and the TAP. The core clock
 Signal pins stand on the south and north edges on M7 and on the west edge on M6. Power
 comes from bumps over the whole outline onto the block's M9 straps.
 
-Release 1.0 (commit b7c3106) is signed off at both levels. Both whole sign-off runs give
-``SIGNOFF PASS`` at the release bars from a clean checkout, and the project's own checks pass
-(`Sign-off state`_). Every figure below is from that run unless another commit is named.
+Release 1.1 (commit 3e641d0, tag v1.1) is signed off at both levels. Both whole sign-off runs
+give ``SIGNOFF PASS`` at the release bars from a clean checkout, and the project's own checks
+pass (`Sign-off state`_). Every figure below is from its release run (``runs/release_4.rst``)
+unless another commit is named.
 
 Outline
 =======
@@ -49,8 +50,8 @@ Pins
 Signal pins are 0.032 x 0.070 um shapes on the die edge, placed by
 ``flow/top_floorplan.tcl``. On the south and north edges they sit on M7 at a step of 0.384 um
 (six M7 tracks), and on the west edge on M6 at a step of 0.70 to 0.77 um. Positions are pin
-centres in the final database of the release, unchanged since commit 7046325. The bits of a
-bus follow in order, lowest first, from west to east or from south to north.
+centres in the final database of the release. The bits of a bus follow in order, lowest
+first, from west to east or from south to north.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ on the west edge and is asynchronous to both.
 We count every port budget from the mean clock arrival at the block's own registers (a
 reference register next to the mean), not from the clock pin. The table gives
 that mean, midway between early and late arrival, with the early and late arrival that the
-hand-off SDC gives, from the release run. In scan shift ``clk`` arrives within 0.7 ps of its
+hand-off SDC gives, from the release run. In scan shift ``clk`` arrives within 0.6 ps of its
 functional figures.
 
 .. list-table::
@@ -112,27 +113,27 @@ functional figures.
      - FF (ps)
      - largest offset of a port register from the mean (SS, TT, FF)
    * - ``clk``, func and bist
-     - 452.0 (419.7 to 484.3)
-     - 370.7 (344.9 to 396.4)
-     - 328.6 (306.3 to 350.9)
-     - 12.5, 13.5, 14.2 ps
+     - 462.8 (430.0 to 495.6)
+     - 381.2 (354.9 to 407.4)
+     - 338.8 (316.2 to 361.4)
+     - 10.6, 8.5, 7.5 ps
    * - ``axi_clk``, func and bist
-     - 471.7 (439.2 to 504.3)
-     - 382.9 (357.3 to 408.5)
-     - 335.8 (314.0 to 357.7)
-     - 2.2, 2.0, 2.0 ps
+     - 480.2 (447.5 to 513.0)
+     - 391.1 (365.3 to 417.0)
+     - 343.9 (321.7 to 366.2)
+     - 1.3, 1.4, 1.5 ps
    * - ``tck``, every mode
-     - 75.4 (69.6 to 81.3)
-     - 55.9 (51.7 to 60.2)
-     - 46.1 (42.7 to 49.5)
-     - 41.8, 30.9, 24.5 ps (``tdo`` on the falling edge)
+     - 78.5 (72.8 to 84.2)
+     - 57.7 (53.6 to 61.8)
+     - 46.5 (43.3 to 49.8)
+     - 40.1, 29.8, 23.7 ps (``tdo`` on the falling edge)
 
 The tolerance that the budgets assume is the limit of sign-off's port skew check, 47.05 ps
 (5% of the period) for ``clk``, 94.1 ps for ``axi_clk`` and 2 ns for ``tck``, and the table's
 last column is what the block uses of it. The project's own arrival check on the same
-database (late arrivals at SS) puts the latest core register 517.5 ps after the pin against
-the 600 ps target, the latest AXI register at 507.0 ps against 715 ps, and the skew across the
-array at 56.2 ps against 100 ps.
+database (late arrivals at SS) puts the latest core register 498.5 ps after the pin against
+the 600 ps target, the latest AXI register at 497.5 ps against 715 ps, and the skew across the
+array at 33.9 ps against 100 ps.
 
 Port budgets
 ============
@@ -141,7 +142,7 @@ A budget is the delay outside the block, counted from the clock edge at the mean
 above. An external register clocked with the same latency sees the budget as given.
 Where the chip clocks it earlier or later, the difference comes out of or adds to the budget.
 At SS, for example, an ``s_data`` bit launched by one edge must reach its pin no later than
-452.0 + 425 = 877.0 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
+462.8 + 425 = 887.8 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
 An input must therefore hold its value until the mean arrival of the edge that captures it,
 and an output changes no earlier than the mean arrival of the edge that launches it.
 
@@ -279,13 +280,13 @@ figure in this section is an estimate (see `Estimates`_).
      - current per rail
      - mean current per bump (VDD, VSS)
    * - 1x
-     - 481.9 mW (the top's own cells 10.3 mW, eight partitions at 58.9 mW)
-     - 688 mA
+     - 480.1 mW (the top's own cells 10.35 mW, eight partitions at 58.71 mW)
+     - 686 mA
      - 6.7 mA, 8.6 mA
    * - 1.25x
-     - 602.4 mW
-     - 861 mA
-     - 8.4 mA, 10.8 mA
+     - 600.1 mW
+     - 857 mA
+     - 8.4 mA, 10.7 mA
 
 The project's IR script (``make check-ir``) gives the static drop at 1.25 times that load.
 
@@ -298,26 +299,33 @@ The project's IR script (``make check-ir``) gives the static drop at 1.25 times 
      - VSS
      - share of the 3%
    * - partition, from its M6 pins
-     - 72b8e01
-     - 1.685 mV (0.241%)
-     - 1.673 mV (0.239%)
+     - 3e641d0
+     - 1.765 mV (0.252%)
+     - 1.896 mV (0.271%)
      - 0.40%
    * - top, from the bumps to the partition pins
-     - 72b8e01
-     - 2.747 mV (0.392%)
-     - 3.607 mV (0.515%)
+     - 3e641d0
+     - 2.631 mV (0.376%)
+     - 3.669 mV (0.524%)
      - 2.60%
    * - both levels
-     - 72b8e01
-     - 0.633%
-     - 0.754%
+     - 3e641d0
+     - 0.628%
+     - 0.795%
      - 3%
 
-These figures are from the release run of commit 72b8e01 (``runs/release_3.rst``), whose load
-at 1x is 482.1 mW. The worst top tiles of both rails lie at a leaf buffer of column 1's
-register tap in the spine, and the far column's VSS pins follow at 3.49 mV. Maps and hot-spot lists are in
-``doc/ir_drop.rst``. The sign-off command's own IR check of the top (0.294% VDD, 0.261% VSS at
-1x) counts only the top's own 6.8 mW, with no power for the partitions. The chip's own grid and package drop come on top of these figures.
+The worst top tiles of both rails lie at a leaf buffer of column 1's register tap in the
+spine, and the far column's VSS pins follow within 0.2 mV of the worst VSS tile, at 3.47 mV.
+Maps and hot-spot lists are in ``doc/ir_drop.rst``. The chip's own grid and package drop come
+on top of these figures.
+
+The sign-off command's own IR check of the top now counts each partition's own power, the
+58.83 mW of the partition's sign-off run, beside the top's own 6.8 mW. At 1x it gives 1.616%
+(11.3 mV) on VDD and 2.001% (14.0 mV) on VSS, against its limit of 2.08%, which is the top's
+2.60% share taken back to 1x. The command puts each partition's current at one node, the grid
+node nearest the partition's centre, and that is where its worst drop lies on both rails (the
+node of partition 0, at x = 108.075 um). The project's script spreads each partition's current
+over the partition's M6 supply pins instead, so the two sets of figures are not comparable.
 
 Routing layers
 ==============
@@ -372,8 +380,8 @@ shift simulation flushed every chain on the final netlists of the release.
      - ``scan_out`` x (um)
    * - 0 (0 to 14)
      - south
-     - 155.088 to 160.464
-     - 161.808 to 167.184
+     - 154.704 to 160.080
+     - 161.424 to 166.800
    * - 1 (15 to 29)
      - north
      - 11.984 to 17.360
@@ -394,7 +402,7 @@ shift simulation flushed every chain on the final netlists of the release.
 Shift runs at 100 MHz (10 ns) with ``scan_en`` and ``test_mode`` both high. ``test_mode``
 holds every clock gate open, the partitions' datapath gates and the AXI divider's gate
 included, so the AXI registers shift on ``clk``. Both inputs are low in functional use. In
-the shift mode of the release setup has +574.2 ps at SS and hold +4.8 ps at FF. Capture
+the shift mode of the release setup has +567.3 ps at SS and hold +3.2 ps at FF. Capture
 (``scan_en`` low, ``test_mode`` high) is not a mode of the sign-off and is not timed, and the
 equivalence checks compare the netlists only with ``scan_en`` low.
 
@@ -467,26 +475,28 @@ rest on it and are estimates:
 - Paths that start or end at an SRAM are timed at SS and FF from the typical view with 10%
   derates each way. They lie inside the partition. No port path of ``efa_top`` passes an
   SRAM, so the port budgets and clock figures above do not rest on them.
-- The SRAMs take 192 mW of the 481.9 mW load (8 x 3 mW in each partition). The partition's
-  sign-off run of the release gives 59.03 mW at TT, with the SRAMs' power from their Liberty,
-  within 0.2% of the 58.95 mW that the IR check takes with 3 mW each.
+- The SRAMs take 192 mW of the 480.1 mW load (8 x 3 mW in each partition). The partition's
+  sign-off run of the release gives 58.83 mW at TT, with the SRAMs' power from their Liberty,
+  within 0.2% of the 58.71 mW that the IR check takes with 3 mW each.
 - Every IR drop, rail current and bump current under `Power`_ follows from that load.
 - BIST on the SRAMs was simulated against the project's own model of the macro.
 
 Sign-off state
 ==============
 
-Both levels pass their whole sign-off runs at the release bars (``SIGNOFF PASS``, 29 checks
-each) in the release run of commit b7c3106 (``runs/release_1.rst``) and again in that of commit
-72b8e01 (``runs/release_3.rst``), and ``signoff/pending`` is empty. The figures in the rest of
-this paragraph are those of release 1.0. The partition has a worst setup slack of +24.3 ps at SS and a worst hold slack of
-+8.9 ps at FF over its modes. The top has +81.2 ps of setup and +4.8 ps of hold (shift, FF;
-+8.4 ps in func and bist), with every port register within 14.2 ps of the mean arrival and
-no pin over the slew limit. The project's flat timing across both levels has +17.5 ps of setup
-at SS and +8.9 ps of hold at FF, and the core clock reaches its latest register 517.5 ps after
-the pin. At commit 72b8e01 the top has +55.8 ps of setup at SS and +4.3 ps of hold at FF,
-flat timing +16.2 ps and +9.1 ps, and the core clock reaches its latest register at 512.4 ps.
-The IR hot spots of release 1.0 are all cleared at that commit (``doc/ir_drop.rst``).
+Both levels pass their whole sign-off runs at the release bars in the release run of commit
+3e641d0 (``SIGNOFF PASS``, 28 checks for the partition and 29 for the top), and no miss is
+pending. The lock check was not applicable there, because the clean clone holds no locked
+copies of the limits. The partition has a worst setup slack of +19.3 ps at SS and a worst hold
+slack of +8.6 ps at FF over its modes. The top, with the partitions timed by their views, has
++45.7 ps of setup at SS and +3.1 ps of hold at FF (func and bist, +3.2 ps in shift), with every
+port register of ``clk`` within 10.6 ps of the mean arrival in func and bist (18.1 ps in shift,
+against 0.5 ns) and no pin over the slew limit. The project's flat timing across both levels
+has +11.5 ps of setup at SS and +8.8 ps of hold at FF, and the partition's views agree with
+flat timing on every boundary path within 8.3 ps against a tolerance of 12 ps. The core clock
+reaches its latest register 498.5 ps after the pin. The project's other checks pass as well:
+utilization, scan shift and resets in four states at both levels, the BIST and TAP runs on the
+top's final netlists, and IR at 1.25 times the load.
 
 Hand-off views
 ==============
@@ -505,7 +515,7 @@ levels:
 The top's LEF keeps M1 to M7 closed over the block and gives the M8 and M9 straps of ``VDD``
 and ``VSS`` as supply pins, so that bumps can be placed from it. The top's SPEF is sign-off's
 own extraction, the one that its timing judged. The flow's extraction of the same layout puts
-the core clock about 14 ps earlier at SS.
+the core clock about 15 ps earlier at SS.
 
 Timing views
 ------------
@@ -558,10 +568,10 @@ clock:
 - An output delay counts from the reference's late arrival in a setup check and from its
   early arrival in a hold check. A virtual clock gives the opposite, so each output's maximum
   delay in the hand-off file is lower, and its minimum higher, than its budget by the
-  reference's early to late spread (69.0 ps for ``clk`` at SS).
+  reference's early to late spread (65.6 ps for ``clk`` at SS).
 - An input delay of ``axi_clk``, whose reference path begins at the clock port, earns
   reconvergence credit for the clock path that the reference shares with the AXI registers
-  (56.5 ps at SS). The hand-off file gives that credit to the AXI inputs in the same way.
+  (55.9 ps at SS). The hand-off file gives that credit to the AXI inputs in the same way.
   The inputs of ``clk`` and ``tck`` earn none.
 
 The hand-off target applies each file alone to the final netlist and SPEF, in the open timer
@@ -570,15 +580,16 @@ endpoints (``timing/MODE/CORNER/sta.tsv`` beside its report) does. The compariso
 tables by one rule. An output group takes the endpoints at its ports, and an input group takes
 the endpoints whose worst path starts at one of its ports. The worst setup and hold are the
 figures of sign-off's report. A difference over 5 ps, or a group with a figure on one side only,
-fails the target. On the working tree on 2dd8cc0 every mode, corner and group agrees within
-0.1 ps but the scan group's setup, which is 2.7 to 4.8 ps worse than sign-off's table on the
-paths into the partitions' ``scan_in`` pins (``runs/efa_top_handoff_3.rst``). The project's own
-constraints give the same figure there in our session, so the difference lies between the
-sessions, and we have not found its cause.
+fails the target. In the release run every mode, corner and group agrees within 0.1 ps, the
+scan group included. On the working tree on 2dd8cc0 the scan group's setup was 2.7 to 4.8 ps
+worse than sign-off's table on the paths into the partitions' ``scan_in`` pins
+(``runs/efa_top_handoff_3.rst``). We have not found the cause of that difference, and the
+release run does not show it.
 
 The timing session reads sign-off's own copy of the ASAP7 sequential views. The clock arc of the
 stock clock-gate view carries a condition on its enables, and the timer gives the gate's output
 no clock while ``test_mode`` holds it open. With the stock views, every register behind one of
-the top's clock gates drops out of shift timing (5,740 setup endpoints at SS against sign-off's
-13,768), and so does the register that the shift budgets count from. An integrator who times
-the hand-off file in shift needs a clock-gate view without that condition as well.
+the top's clock gates drops out of shift timing (5,740 setup endpoints at SS in the session of
+``runs/efa_top_handoff_3.rst``, against the 13,768 of sign-off's table), and so does the
+register that the shift budgets count from. An integrator who times the hand-off file in shift
+needs a clock-gate view without that condition as well.

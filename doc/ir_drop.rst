@@ -10,6 +10,48 @@ as 0.40% inside a partition, from its M6 pins, and 2.60% in the top, from the bu
 partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run are
 in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in ``doc/ir/estimate``.
 
+Partition straps by query, commit 3e641d0
+=========================================
+
+The short M5 straps of the partition stood on six tiles typed in from the run of 1a27344. The
+tree stage now finds the cells that carry the drop and draws the straps over them
+(``flow/cts.tcl``): the large clock cells (BUFx12f, BUFx8 and the clock gates), as before, and
+the driver of every SRAM input but the clock, whose drivers are large leaf buffers already.
+Those drivers stand at the end of the channel rows beside the SRAM pins, and the write-data
+drivers each feed one bit to all eight SRAMs. Each cell gets a VDD and VSS strap pair on the
+quarter of the grid's M5 pitch nearest its centre, from the M6 strap below it to the one above,
+and a strap already on that track is extended over it instead. In the release run 154 straps
+were added and 136 extended over 364 cells, 425 cells already had a strap over them and 13
+were kept out of the pin band or an SRAM halo.
+
+.. list-table:: Partition drop at 1.25x, own check
+   :header-rows: 1
+
+   * - rail
+     - 72b8e01 (listed tiles)
+     - 3e641d0 (straps by query)
+   * - VDD
+     - 1.685 mV (0.241%), tile 50,45
+     - 1.765 mV (0.252%), tile 135,70 (a leaf buffer, BUFx12f)
+   * - VSS
+     - 1.673 mV (0.239%), tile 105,55
+     - 1.896 mV (0.271%), tile 165,115 (a leaf buffer, BUFx12f)
+
+Both stay under the partition's 0.40% share, and ``scripts/ir_hot_spots.py --before-list``
+holds the 18 hot spots of release 1.0 (``runs/release_3/``) to that run's bars: all are
+cleared (``runs/release_4/ir_hot_spots_efa_part.txt``). The worst tiles rose, though. The
+VSS tile at 165,115 and the VDD tile at 140,115 (1.566 mV) lie in the rows above the
+partition's last M6 strap, where the listed tiles of 1a27344 had put a strap every 1.4 um over
+the whole band and the query puts one pair over each large cell. Straps over every cell of drive
+8 and more as well left the band's worst tile at 1.976 mV and cost the top its setup margin
+(``runs/release_4.rst``), so they were not kept.
+
+The sign-off command, which now counts each partition at its own run's power, gives the top
+1.616% on VDD and 2.001% on VSS at 1x (limit 2.08%). It draws each partition's current at the
+node nearest the partition's centre, and the worst drop of both rails lies there (14.0 mV at
+``gen_part[0]`` on VSS). The project's check, below, spreads the partition's current over its
+supply pins.
+
 Host leaves spread, commit 72b8e01
 ==================================
 
