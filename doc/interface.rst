@@ -191,8 +191,8 @@ its address and data are taken.
    * - 0x000
      - ``ID``
      - R
-     - 0x0EFA0100
-     - constant
+     - 0x0EFA0101
+     - [31:8] design (0x0EFA01), [7:0] metal revision
    * - 0x004
      - ``PARAMS``
      - R
@@ -213,12 +213,13 @@ its address and data are taken.
      - R
      - see fields
      - [0] core_reset, [1] batch_open, [2] table_valid, [3] bist_busy, [4] bist_done,
-       [5] bist_fail, [6] bist_refused, [7] sat, [8] overflow, [9] table_refused
+       [5] bist_fail, [6] bist_refused, [7] sat, [8] overflow, [9] table_refused,
+       [10] result_stall
    * - 0x014
      - ``STATUS_CLEAR``
      - W
      -
-     - write 1 to clear the sticky bits [4], [6], [7], [8], [9] of ``STATUS``
+     - write 1 to clear the sticky bits [4], [6], [7], [8], [9], [10] of ``STATUS``
    * - 0x020
      - ``TABLE_POINT``
      - RW
@@ -269,6 +270,16 @@ when a BIST start came from AXI while a batch was open or the core was in reset,
 the TAP while a batch was open; ``sat`` (sticky) when a result beat with ``sat`` set was
 taken; ``overflow`` (sticky) as above; ``table_refused`` (sticky) when a ``TABLE_Z`` write
 was refused because a batch was open or BIST was running.
+``result_stall`` (sticky) is set by any ``clk`` cycle outside a core reset in which
+``m_valid`` is high and ``m_ready`` is low. The result stream holds the event until the next
+``axi_clk`` edge, so a stall of a single ``clk`` cycle is recorded. Like the other sticky
+bits, it is cleared by writing 1 to its bit of ``STATUS_CLEAR`` and by an AXI reset. An event
+in the same ``axi_clk`` cycle as the clearing write wins, and the bit stays set.
+
+The low byte of ``ID`` is the metal revision. It counts the changes made to the layout in
+the metal layers alone, with spare cells, after the base layout. The base layout (revision 0)
+reads 0x0EFA0100 and has no ``result_stall`` bit (``STATUS[10]`` reads 0). Revision 1 adds
+``ID`` 0x0EFA0101 and ``result_stall``.
 
 Loading the table
 -----------------
