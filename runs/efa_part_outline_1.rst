@@ -4,10 +4,10 @@ efa_part: outline for the measured growth
 
 The routed partition read 50.9% utilization against the planned 53% (own check
 ``check-utilization-part``, within one point). The floorplan sizes the core from the
-synthesized cells, with every flop at its scan flop's size, plus a growth to routing. We had
-assumed 16%; the routed database of 4b2aff4 held 6,869 um2 of cells and taps against 6,365 um2
-at the floorplan, a growth of 7.9%. With ``growth`` set to 8% (commit e2c21f3) the core shrank
-from 197.96 x 123.93 um to 194.02 x 121.50 um, and nothing else changed.
+synthesized cells, with every flop at its scan flop's size, plus a growth to routing. The growth
+had been assumed at 16%; the routed database of 4b2aff4 held 6,869 um2 of cells and taps
+against 6,365 um2 at the floorplan, a growth of 7.9%. With ``growth`` set to 8% (commit e2c21f3)
+the core shrank from 197.96 x 123.93 um to 194.02 x 121.50 um, and nothing else changed.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ efa_part: first placement
 The first placement of the complete partition had no setup repair in the place stage, and
 read WNS -1,260 ps at SS on the SRAM address paths: the address and chip-enable registers
 of stage 3 drive 8 macros' pins across the cluster, and their nets were left unbuffered.
-We added a setup repair (without pin swaps) after global placement, before legalization.
+A setup repair (without pin swaps) was added after global placement, before legalization.
 
 The next run (commit 5b53908, N_I = 2, ideal clocks, scan flops swapped and chains
 stitched by location) met the period:

@@ -2,9 +2,9 @@
 efa_part: first routed partition
 ==================================
 
-We carried the placed partition (15 chains, commit 8e78fb8 with the new stage scripts in the
-working tree) through the clock tree, routing and fill to a merged GDS, wrote its LEF,
-Liberty (SS, TT and FF, one session each) and netlist, and ran the whole sign-off twice
+The placed partition (15 chains, commit 8e78fb8 with the new stage scripts in the working tree)
+was carried through the clock tree, routing and fill to a merged GDS, its LEF, Liberty (SS, TT
+and FF, one session each) and netlist were written, and the whole sign-off was run twice
 (``signoff run signoff/efa_part.toml -j 8 --out build/signoff_part_full``). Each run took
 about 35 minutes. The flow from synthesis to GDS takes about 5 minutes on 8 threads.
 

@@ -3,12 +3,12 @@ efa_part: clock tree and whole sign-off
 =====================================
 
 The partition's tree missed its 260 ps share of the array's insertion delay (285.0 ps at the
-latest clock pin, routed, SS). We read the delay of the slowest path stage by stage on the
-routed database and found two avoidable costs: the port drove 51 um of wire to a root buffer
-at the core's centre, and the tree builder put a buffer behind the clock gate whose only load
-was the gate's branch. The tree stage (``flow/cts.tcl``, commit 5969849) now moves the root
-under the clock pin, removes that buffer and sizes the gate to ICGx8DC so that it drives its
-branch itself, and takes one delay buffer out of the free branch to keep the two balanced.
+latest clock pin, routed, SS). The delay of the slowest path was read stage by stage on the
+routed database, and two avoidable costs were found: the port drove 51 um of wire to a root
+buffer at the core's centre, and the tree builder put a buffer behind the clock gate whose only
+load was the gate's branch. The tree stage (``flow/cts.tcl``, commit 5969849) now moves the
+root under the clock pin, removes that buffer and sizes the gate to ICGx8DC so that it drives
+its branch itself, and takes one delay buffer out of the free branch to keep the two balanced.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ A synthesis that kept the hierarchy showed where the cells go:
    * - steering
      - 1,200
 
-N_I only moves the slot registers and accumulators, about 640 cells a step. We set N_I = 2,
+N_I only moves the slot registers and accumulators, about 640 cells a step. N_I was set to 2,
 the value nearest the estimate, and the synthesis at commit 5b53908 gave 41,435 cells and
 6,407 flops. The plan's size was corrected to 41,500 cells for the partition; no function
 was cut. The same run showed that twelve scan chains would hold 534 flops each, over the

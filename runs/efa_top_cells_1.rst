@@ -6,8 +6,8 @@ The top synthesizes to 12,999 cells. Its final database at commit 1a27344 holds 
 standard cells without taps and 30,990 with its 3,412 taps, besides 706,897 fill cells and the
 eight partitions. The 27,578 is the figure that the sign-off command reports as placed cells, so
 the README's "24,166 placed, taps aside" takes the taps off a second time. The flow adds 14,595
-cells and removes 16, a net gain of 14,579. We counted them stage by stage and traced every
-repair and hold buffer to the nets that it serves.
+cells and removes 16, a net gain of 14,579. They were counted stage by stage, and every
+repair and hold buffer was traced to the nets that it serves.
 
 How the figures were made
 =========================
@@ -455,8 +455,8 @@ Findings
 ========
 
 - Hold buffers, not repair buffers, are the largest addition, and nearly all of them pad scan
-  shift paths between clock branches. We expect that chains stitched by clock branch, which change
-  branch only a few times, would need few of the 6,603. This was not tried.
+  shift paths between clock branches. Chains stitched by clock branch, which change
+  branch only a few times, are expected to need few of the 6,603. This was not tried.
 - Of the 6,506 repair buffers, 3,060 (47%) sit on the buses: 1,445 on the broadcast spine, 766 on
   the result spine, 472 on ``res_*`` and 377 on ``bc_*``. They are there for length, not timing.
   Every spine path has at least 145 ps of setup slack, and the stages are short (43 to 59 um) and

@@ -5,7 +5,7 @@ efa_top: hand-off views
 ``make handoff`` builds every view that chip integration takes into ``build/handoff``, reads
 each one back with a tool that consumes it, and times the hand-off constraints against the
 top's sign-off report. It fails when a view is missing or empty, when a reading fails, and when
-the hand-off constraints time better than the project's own. We ran it on copies of the routed
+the hand-off constraints time better than the project's own. It was run on copies of the routed
 databases of commit 1a27344 (the top at 1a27344, the partition unchanged since 0cb60ba) and on
 the sign-off report of that commit:
 
@@ -105,7 +105,7 @@ and so on) are unchanged, and every exception that names a clock names its outsi
      - 308.1, 287.6, 328.6
      - 73.6, 68.0, 79.1
 
-Our first version gave the mean alone as the latency. The worst setup at SS then came out at
+The first version gave the mean alone as the latency. The worst setup at SS then came out at
 +26.1 ps against -13.5 ps with the project's constraints, on the same path (``s_data[110]`` to
 ``u_stream_in.head_data[110]``): the reference register's late arrival is 39.6 ps after the mean
 there. With early and late latency the two agree in every mode and corner.

@@ -185,7 +185,7 @@ and the project's constraints give the same figure), and setup in shift within 3
 hand-off file is never better than the project's constraints, which the target checks. It is
 worse where a path's clock shares the trunk with the reference register: the worst functional
 setup at SS is 24.3 ps under sign-off's (56.9 against 81.2 ps), and at the output ports setup
-and hold are 43 to 67 ps under it. Our flow's timer is itself 18 to 34 ps under sign-off at
+and hold are 43 to 67 ps under it. The flow's own timer is itself 18 to 34 ps under sign-off at
 the outputs with the project's constraints, as on 1a27344. On 1a27344 the worst slacks agreed
 within 7.4 ps.
 

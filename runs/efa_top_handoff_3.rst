@@ -2,11 +2,12 @@
 efa_top: hand-off constraints against sign-off
 ================================================
 
-We ran the hand-off on the working tree on 2dd8cc0, into a folder of its own, on copies of the
-top's build folder and of its sign-off report (``signoff run --only slack,clocks,electrical,sdc``,
-func, shift and bist at SS, TT and FF). The report's partition views (LEF and Liberty)
-were not those of the copied partition folder but those of the partition's next build, so we
-took the partition's ``abstract/`` of that build, whose hashes match the report's inputs:
+The hand-off was run on the working tree on 2dd8cc0, into a folder of its own, on copies of the
+top's build folder and of its sign-off report
+(``signoff run --only slack,clocks,electrical,sdc``, func, shift and bist at SS, TT and FF).
+The report's partition views (LEF and Liberty) were not those of the copied partition folder
+but those of the partition's next build, so the hand-off took the partition's ``abstract/`` of
+that build, whose hashes match the report's inputs:
 
 .. code-block:: text
 
@@ -15,17 +16,17 @@ took the partition's ``abstract/`` of that build, whose hashes match the report'
    THREADS=4 make -e handoff-bad   (same folders)
 
 The whole target took 8 minutes with four threads. It builds every view, reads each one back
-and passes the comparison (exit 0). A first run, which took each port group's reference from the
-project's constraints in our own session, exited 1 on the shift mode's port groups (`Port
-groups against sign-off's table`_).
+and passes the comparison (exit 0). A first run, which took each port group's reference from
+the project's constraints in its own timing session, exited 1 on the shift mode's port groups
+(`Port groups against sign-off's table`_).
 
 Cause
 =====
 
 In ``efa_top_handoff_2.rst`` the hand-off files were up to 67 ps under sign-off at the output
-ports. We took the constraints of one mode and corner as sign-off read them, with the same
+ports. The constraints of one mode and corner as sign-off read them were taken, with the same
 netlist and parasitics, into the open timer that sign-off runs and into the router's timer, and
-read the port paths of both:
+the port paths of both were read:
 
 - For an output delay at a reference pin, sign-off's timer takes the reference's late arrival
   in a setup check and its early arrival in a hold check, with no reconvergence credit. A
@@ -38,8 +39,8 @@ read the port paths of both:
   times an output delay against the reference's opposite arrival with a reconvergence credit
   that depends on the launching register. It gave the project's constraints 108.2 ps at the
   output ports at SS, where sign-off gives 132.1 ps.
-- The register nearest the mean arrival differs between sign-off's session and ours
-  (``u_result_out.gen_entry[4].entry[119]`` against ``gen_entry[5].entry[111]`` for ``clk``
+- The register nearest the mean arrival differs between sign-off's session and the project's
+  own (``u_result_out.gen_entry[4].entry[119]`` against ``gen_entry[5].entry[111]`` for ``clk``
   at SS), and the flow's extraction puts the core clock 13.8 ps earlier than sign-off's own.
 
 .. code-block:: text
@@ -127,16 +128,16 @@ Port groups against sign-off's table
 ====================================
 
 The first comparison took the port groups' reference from the project's constraints, timed in
-our session with the stock ASAP7 views. In shift the stream, AXI and scan groups had no figure
-there (24 rows "a figure on one side only"). The stock view of the clock gate makes its clock
-arc conditional on the enables, and the timer gives the gate's output no clock while
-``test_mode`` holds it open, so every register behind the top's clock gates dropped out of shift
-timing, on both sides of our session (5,740 setup endpoints at SS).
+the project's own session with the stock ASAP7 views. In shift the stream, AXI and scan groups
+had no figure there (24 rows "a figure on one side only"). The stock view of the clock gate
+makes its clock arc conditional on the enables, and the timer gives the gate's output no clock
+while ``test_mode`` holds it open, so every register behind the top's clock gates dropped out
+of shift timing, on both sides of that session (5,740 setup endpoints at SS).
 
 Sign-off reads its own copy of the sequential views, whose clock-gate arc has no condition, and
 its timing folder holds a table of the worst path of every endpoint
-(``timing/MODE/CORNER/sta.tsv``, at SS, TT and FF). We now take each port group's figure from
-that table, and time the hand-off file in the same way:
+(``timing/MODE/CORNER/sta.tsv``, at SS, TT and FF). Each port group's figure is now taken from
+that table, and the hand-off file is timed in the same way:
 
 - The timing session reads the views that sign-off's ``liberty/`` folder holds a copy of from
   there (the RVT and SLVT sequential views), and the rest from the kit. It then has sign-off's
@@ -202,16 +203,16 @@ the func and shift views have no arc on either pin.
 Open
 ====
 
-- The scan group's setup is 2.7 to 4.8 ps worse in our session than in sign-off's table, on
-  the paths from ``scan_in`` to the partitions' ``scan_in`` pins, 0.2 ps inside the limit at
-  bist FF. The project's constraints in our session give the same figure as the hand-off file,
-  so the difference lies between the sessions (a netlist linked over LEF against sign-off's
-  database), not in the hand-off file. We did not find its cause.
+- The scan group's setup is 2.7 to 4.8 ps worse in the project's own session than in sign-off's
+  table, on the paths from ``scan_in`` to the partitions' ``scan_in`` pins, 0.2 ps inside the
+  limit at bist FF. The project's constraints in that session give the same figure as the
+  hand-off file, so the difference lies between the sessions (a netlist linked over LEF against
+  sign-off's database), not in the hand-off file. Its cause was not found.
 - The timing session reads sign-off's copy of the sequential views. An integrator who times the
   hand-off file in shift with the stock ASAP7 views loses every register behind the top's clock
   gates, and needs a clock-gate view without the condition on its enables.
 - The snapshot's partition views are not those that the sign-off report judged (LEF 57,777
-  against 61,862 bytes), so the hand-off's hash check would reject them. We did not run the
-  hand-off on them.
-- The report that we compared with was a partial run (``--only``), which names no GDS, so the
-  hand-off holds the top's DEF, not its GDS, to the report.
+  against 61,862 bytes), so the hand-off's hash check would reject them. The hand-off was not
+  run on them.
+- The report that the hand-off was compared with was a partial run (``--only``), which names no
+  GDS, so the hand-off holds the top's DEF, not its GDS, to the report.

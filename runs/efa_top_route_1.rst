@@ -2,9 +2,9 @@
 efa_top: first pass through the clock and routing
 ============================================
 
-We took the top from placement on the routed partition's views through its own clock trunk,
+The top was taken from placement on the routed partition's views through its own clock trunk,
 routing, fill and the GDS merge with the eight partitions. Each stage below failed first; the
-record gives the cause we found and the change that followed.
+record gives the cause that was found and the change that followed.
 
 Placement on the real views
 ===========================

@@ -20,8 +20,8 @@ Clock trunk
 With the pads judged on global routes rather than on M5 estimates, the partitions' clock
 pins came out at 383 to 440 ps, not the 300 ps that the tree stage had aimed at. Stage by stage
 on the global routes, the span from column 0 to column 1 took 106 ps where the next spans took
-40: its guides ran on M2 between x = 134 and 202 um, under the crowded host logic. We tried a
-repeater halfway along each span; at about 28 ps a buffer at SS it made the far column slower
+40: its guides ran on M2 between x = 134 and 202 um, under the crowded host logic. A repeater
+halfway along each span was tried; at about 28 ps a buffer at SS it made the far column slower
 (10 buffers, 400 ps), and it was taken out again. What worked:
 
 .. list-table::

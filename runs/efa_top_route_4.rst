@@ -11,7 +11,7 @@ of commit 7046325 unless a commit is named.
 Views against flat timing
 =========================
 
-On 1a27344 we timed the same paths twice at SS and FF, once with the partitions by their
+On 1a27344 the same paths were timed twice at SS and FF, once with the partitions by their
 timing views (as sign-off times the top) and once flat, with both netlists and SPEFs:
 
 .. list-table::

@@ -21,8 +21,8 @@ not yet tried to shorten.
 Partition
 =========
 
-We built the tree stage of the partition again from the same placed database with SLVT clock
-buffers and compared the stage's own report (placement estimates, SS):
+The tree stage of the partition was built again from the same placed database with SLVT clock
+buffers, and the stage's own report was compared (placement estimates, SS):
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,9 @@ pass in scan shift added 51 buffers on 6 endpoints.
 Views against flat timing
 =========================
 
-We timed the boundary paths of every partition at SS and FF in the functional mode twice on the
-final databases of 11a204d, once with the partitions by their timing views and once flat, with
-both netlists and SPEFs, each session loaded as ``scripts/flat_timing.tcl`` loads it:
+The boundary paths of every partition were timed at SS and FF in the functional mode twice on
+the final databases of 11a204d, once with the partitions by their timing views and once flat,
+with both netlists and SPEFs, each session loaded as ``scripts/flat_timing.tcl`` loads it:
 
 .. list-table::
    :header-rows: 1

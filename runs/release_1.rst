@@ -2,11 +2,11 @@
 Release 1.0: the run
 =====================
 
-We ran ``make release`` once in a clean clone of commit b7c3106 (tag ``v1.0``) with an empty
-build folder, next to the working checkout so that the lock check could read the locked limits.
-It built both levels from the RTL to GDS, ran both whole sign-off runs at the release bars
-(``--release``), the project's own checks and netlist runs, then ``make handoff`` and
-``make pictures``, and exited 0 after 93 minutes (07:17 to 08:50 UTC, 732 CPU minutes).
+``make release`` was run once in a clean clone of commit b7c3106 with an empty build folder,
+next to the working checkout so that the lock check could read the locked limits. It built both
+levels from the RTL to GDS, ran both whole sign-off runs at the release bars (``--release``),
+the project's own checks and netlist runs, then ``make handoff`` and ``make pictures``, and
+exited 0 after 93 minutes (07:17 to 08:50 UTC, 732 CPU minutes).
 
 Steps
 =====

@@ -2,7 +2,7 @@
 IR hot spots cleared: release run
 =================================
 
-We ran ``make release`` once in a clean clone of commit 2326bf0 with an empty build folder.
+``make release`` was run once in a clean clone of commit 2326bf0 with an empty build folder.
 The commit holds the clock cell supply of both levels (``flow/clock_supply.tcl``, from the tree
 stages) and the denser M7 straps over the partitions (``flow/top_power_grid.tcl``). The run
 took 105 minutes and exited 2.

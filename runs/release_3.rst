@@ -2,7 +2,7 @@
 Host leaves spread and port hold by corner: release run
 ======================================================
 
-We ran ``make release`` once in a clean clone of commit 72b8e01 with an empty build folder.
+``make release`` was run once in a clean clone of commit 72b8e01 with an empty build folder.
 Against the release run of 2326bf0 (``release_2.rst``) the commit changes three things:
 
 - The top's tree stage spreads the buffers of the register taps' trees out of dense logic

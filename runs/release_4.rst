@@ -2,7 +2,7 @@
 Release 1.1: hardened partition judged at the top
 =====================================================
 
-We ran ``make release`` once in a clean clone of commit 3e641d0 with an empty build folder.
+``make release`` was run once in a clean clone of commit 3e641d0 with an empty build folder.
 Against the release run of 72b8e01 (``release_3.rst``) the commit changes these things:
 
 - The top's sign-off configuration declares the partition as a hardened block (LEF, GDS,
@@ -151,8 +151,8 @@ Partition as a hardened block
 =============================
 
 Before the change the top's macro entry gave the partition's Verilog view as its netlist, so
-the command took the partition for a block without a level of its own. We ran the top's
-``power``, ``ir``, ``levels``, ``lvs`` and ``macros`` checks on the same databases (the
+the command took the partition for a block without a level of its own. The top's
+``power``, ``ir``, ``levels``, ``lvs`` and ``macros`` checks were run on the same databases (the
 partition with the address and control straps of 442bf96) with both configurations:
 
 .. list-table::
@@ -181,8 +181,8 @@ The command adds each partition's power as the current of one instance, which it
 at the node nearest the instance's centre, so the worst drop of both rails sits at the middle of
 each partition. In the block the current enters over the partition's M6 supply pins, which is
 what the project's own IR check models (`Partition straps by query`_). The command's figure passes with 0.08%
-to spare; a fix of the top's grid at the partition centres would only serve that model, so we
-left the grid as it is and list the margin.
+to spare; a fix of the top's grid at the partition centres would only serve that model, so the
+grid was left as it is and the margin is listed.
 
 Partition straps by query
 =========================
