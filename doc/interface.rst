@@ -270,8 +270,9 @@ when a BIST start came from AXI while a batch was open or the core was in reset,
 the TAP while a batch was open; ``sat`` (sticky) when a result beat with ``sat`` set was
 taken; ``overflow`` (sticky) as above; ``table_refused`` (sticky) when a ``TABLE_Z`` write
 was refused because a batch was open or BIST was running.
-``result_stall`` (sticky) is set by any ``clk`` cycle outside a core reset in which
-``m_valid`` is high and ``m_ready`` is low. The result stream holds the event until the next
+``result_stall`` (sticky) is set by any ``clk`` cycle in which ``m_valid`` is high and
+``m_ready`` is low. Because ``m_valid`` is held low while the core domain is in reset, such a
+cycle lies outside a core reset. The result stream holds the event until the next
 ``axi_clk`` edge, so a stall of a single ``clk`` cycle is recorded. Like the other sticky
 bits, it is cleared by writing 1 to its bit of ``STATUS_CLEAR`` and by an AXI reset. An event
 in the same ``axi_clk`` cycle as the clearing write wins, and the bit stays set.
