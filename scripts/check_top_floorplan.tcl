@@ -27,8 +27,8 @@ rule [expr {$power_layers eq {M8 M9}}] "M8 and M9 are planned for power only"
 rule [expr {$max_chain_length <= 450}] "the top is planned as $scan_chains chains of at most $max_chain_length flops, within 450"
 
 # PARTITIONS
-# Partition p stands in column p / 2, even ones in the lower row at the south edge and odd ones
-# in the upper row at the north edge.
+# Partition p stands in column p / 2, even ones in the lower row by the south edge and odd ones
+# in the upper row by the north edge, each the edge margin away.
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
@@ -49,10 +49,12 @@ dict for {index inst} [lsort -stride 2 -integer $partitions] {
     rule [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] "partition $index is fixed"
     rule [expr {$orient eq [lindex $partition_orientations $row]}] "partition $index in row $row is [lindex $partition_orientations $row] ($orient)"
     if {$row} {
-        rule [expr {[$box yMax] == [$die yMax]}] "partition $index stands at the north edge"
+        set margin [microns [expr {[$die yMax] - [$box yMax]}]]
+        rule [expr {abs($margin - $edge_margin) < 0.005}] [format "partition %d stands %.2f um (8 rows) from the north edge (%.3f um)" $index $edge_margin $margin]
         set spine_north [expr {min($spine_north, [$box yMin])}]
     } else {
-        rule [expr {[$box yMin] == [$die yMin]}] "partition $index stands at the south edge"
+        set margin [microns [expr {[$box yMin] - [$die yMin]}]]
+        rule [expr {abs($margin - $edge_margin) < 0.005}] [format "partition %d stands %.2f um (8 rows) from the south edge (%.3f um)" $index $edge_margin $margin]
         set spine_south [expr {max($spine_south, [$box yMax])}]
     }
     if {$row} {
@@ -73,7 +75,7 @@ for {set column 1} {$column < $partition_columns} {incr column} {
 set east_gap [microns [expr {[$die xMax] - [dict get $column_east [expr {$partition_columns - 1}]]}]]
 rule [expr {$east_gap >= 0 && $east_gap <= 12.0}] [format "the east margin is %.3f um, at most 12 um" $east_gap]
 set spine [microns [expr {$spine_north - $spine_south}]]
-rule [expr {$spine >= 20.0 && $spine <= 28.0}] [format "the spine is %.2f um tall, about 24 um" $spine]
+rule [expr {$spine >= 24.0 && $spine <= 32.0}] [format "the spine is %.2f um tall, about 30 um" $spine]
 
 # CELLS
 # Standard cells stand only in the spine and in the lower row's west channel; station c stays
@@ -254,12 +256,13 @@ proc next_stops {net} {
     return $stops
 }
 
+# Spare flops stay out of the chains.
 set flops {}
 set plain {}
 set test_clock [[$block findBTerm tck] getNet]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[string match SDFH* [$master getName]]} {
