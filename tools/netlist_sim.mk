@@ -7,6 +7,8 @@ NETSIM := build/netsim
 PART_NETLIST ?= build/efa_part/final.v
 TOP_NETLIST ?= build/efa_top/final.v
 NETSIM_TIMEOUT ?= 900
+# A metal revision's netlist runs its own copy of the benches (BENCH_ROOT=build/eco_src/).
+BENCH_ROOT ?=
 SCAN_MAX_LENGTH := 500
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -45,7 +47,7 @@ netlist-sim: scan-shift-efa_part reset-x-efa_part scan-shift-efa_top reset-x-efa
 define scan_shift
 	@test -f $(1) || { echo "scan shift: no netlist $(1)"; exit 1; }
 	@mkdir -p $(2)
-	$(NETSIM_RUN) --top $(3) rtl/efa_pkg.sv tb/netlist/scan_shift_check.sv tb/netlist/$(3).sv $(1) $(4) \
+	$(NETSIM_RUN) --top $(3) $(BENCH_ROOT)rtl/efa_pkg.sv $(BENCH_ROOT)tb/netlist/scan_shift_check.sv $(BENCH_ROOT)tb/netlist/$(3).sv $(1) $(4) \
 		$(NETSIM_MODELS) > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; echo "scan shift: the simulation failed"; exit 1; }
 	python3 scripts/scan_chains.py --netlist $(1) --max-length $(SCAN_MAX_LENGTH) --log $(2)/sim.log $(5) \
 		> $(2)/report.txt; status=$$?; cat $(2)/report.txt; exit $$status
@@ -73,7 +75,7 @@ define reset_x
 	@test -f $(1) || { echo "reset check: no netlist $(1)"; exit 1; }
 	@mkdir -p $(2)
 	@echo "reset check: $(3) on $(1)"
-	@$(NETSIM_RUN) --top $(3) rtl/efa_pkg.sv $(4) tb/netlist/$(3).sv $(1) $(NETSIM_MODELS) > $(2)/sim.log 2>&1; \
+	@$(NETSIM_RUN) --top $(3) $(BENCH_ROOT)rtl/efa_pkg.sv $(4) $(BENCH_ROOT)tb/netlist/$(3).sv $(1) $(NETSIM_MODELS) > $(2)/sim.log 2>&1; \
 		status=$$?; grep -E '^(PHASE|UNKNOWN|RESET X|ERROR|[0-9]+ control)' $(2)/sim.log; \
 		if [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(2)/sim.log && ! grep -q 'RESET X FAIL' $(2)/sim.log; then \
 			echo "reset check passed: $(1)"; \
@@ -88,7 +90,7 @@ reset-x-efa_part: $(CELL_MODELS)
 reset-x-efa_top: $(CELL_MODELS)
 	@test -f $(PART_NETLIST) || { echo "reset check: no netlist $(PART_NETLIST)"; exit 1; }
 	$(call reset_x,$(TOP_NETLIST),$(NETSIM)/reset_efa_top,reset_top_tb,\
-		tb/efa_tb_pkg.sv tb/efa_tb_axi.sv tb/efa_tb_jtag.sv $(PART_NETLIST))
+		$(BENCH_ROOT)tb/efa_tb_pkg.sv $(BENCH_ROOT)tb/efa_tb_axi.sv $(BENCH_ROOT)tb/efa_tb_jtag.sv $(PART_NETLIST))
 
 # Must fail: the register behind the partition's busy output has its D input open.
 reset-x-bad: $(CELL_MODELS)
@@ -111,8 +113,8 @@ tap_reset_after_start +test=tap_reset_after_start
 endef
 export BIST_TAP_RUNS
 
-BENCH_NETLIST_SOURCES := rtl/efa_pkg.sv tb/efa_tb_pkg.sv tb/efa_tb_stream.sv tb/efa_tb_axi.sv tb/efa_tb_jtag.sv \
-	tb/efa_tb.sv
+BENCH_NETLIST_SOURCES := $(addprefix $(BENCH_ROOT),rtl/efa_pkg.sv tb/efa_tb_pkg.sv tb/efa_tb_stream.sv tb/efa_tb_axi.sv \
+	tb/efa_tb_jtag.sv tb/efa_tb.sv)
 
 # $(1) top netlist, $(2) partition netlist, $(3) folder
 define bist_tap
