@@ -43,7 +43,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/$(LEVEL).v FORCE
 $(BUILD)/power_grid.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC) flow/power_grid.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/place.stamp: $(BUILD)/power_grid.odb FORCE
-	$(call stamp,$(BUILD)/power_grid.odb $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
+	$(call stamp,$(BUILD)/power_grid.odb $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
 	$(call stamp,$(BUILD)/place.odb $(SDC) flow/cts.tcl flow/clock_supply.tcl flow/settings.tcl flow/corners.tcl flow/constraints.tcl tools/tools.mk,$(LAYOUT))
 $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
@@ -144,7 +144,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/$(LEVEL).v $(PARTITION_LEF) $(PARTITION_LIB) 
 $(BUILD)/power_grid.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(PARTITION_LIB) $(SDC) flow/top_power_grid.tcl $(TOP_SCRIPTS),$(LAYOUT))
 $(BUILD)/place.stamp: $(BUILD)/power_grid.odb FORCE
-	$(call stamp,$(BUILD)/power_grid.odb $(PARTITION_LIB) $(SDC) flow/top_place.tcl flow/top_scan_swap.tcl flow/top_regions.tcl flow/top_scan_stitch.tcl flow/top_checks.tcl $(TOP_SCRIPTS),$(LAYOUT))
+	$(call stamp,$(BUILD)/power_grid.odb $(PARTITION_LIB) $(SDC) flow/top_place.tcl flow/top_scan_swap.tcl flow/top_regions.tcl flow/top_scan_stitch.tcl flow/spares.tcl flow/top_checks.tcl $(TOP_SCRIPTS),$(LAYOUT))
 
 # As for the partition's own views: one corner a session, from constraints without port drivers.
 $(PLACEHOLDER)/efa_part.lef $(PLACEHOLDER)/efa_part_slow.lib &: $(PLACEHOLDER)/views.stamp
@@ -210,19 +210,116 @@ build/efa_part/final.gds: FORCE
 	$(MAKE) LEVEL=efa_part finish
 endif
 
+# METAL-ONLY ECO
+# A change list (lines of 'connect INSTANCE PIN NET') is applied to a level's routed database
+# by metal alone, and the result goes to build/LEVEL_eco with the level's file names and views:
+#   make metal-eco LEVEL=efa_top ECO_CHANGES=eco/rev1_top.changes
+# The base is taken as it stands (make LEVEL=... finish brings it up to date). The top merges the
+# partition's GDS named by ECO_PARTITION_GDS, which a partition ECO's folder can replace.
+ECO_CHANGES ?=
+ECO_BUILD := build/$(LEVEL)_eco
+ECO_PARTITION_GDS ?= build/efa_part/final.gds
+ECO_LEVEL_FILES = $(if $(filter efa_top,$(LEVEL)),flow/top_settings.tcl flow/top_checks.tcl $(PARTITION_VIEWS_ALL) \
+	$(PARTITION_LEF) $(ECO_PARTITION_GDS),flow/settings.tcl flow/checks.tcl)
+ECO_MERGE_ARGS = $(if $(filter efa_top,$(LEVEL)),-rd macro_lef=$(PARTITION_LEF) -rd macro_gds=$(ECO_PARTITION_GDS))
+
+# The views are made by the abstracts rules with BUILD on the ECO's folder, where the ECO's
+# database stands in for the finish stage's.
+.PHONY: metal-eco
+ifneq ($(BUILD),$(ECO_BUILD))
+metal-eco: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.odb abstracts
+
+$(ECO_BUILD)/metal_eco.stamp: FORCE
+	@test -n "$(ECO_CHANGES)" || { echo "metal-eco: name the change list, ECO_CHANGES=FILE"; exit 1; }
+	@test -s $(BUILD)/final.odb || { echo "metal-eco: no base database $(BUILD)/final.odb"; exit 1; }
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final_drc.rpt $(ECO_CHANGES) $(SDC) flow/metal_eco.tcl flow/merge_gds.py \
+		flow/corners.tcl flow/constraints.tcl $(ECO_LEVEL_FILES) tools/tools.mk,$(LAYOUT) $(MERGE_GDS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/metal_eco.stamp
+	RESULTS=$(ECO_BUILD) BASE=$(BUILD) TOP=$(LEVEL) SDC=$(SDC) EFA_MODE=flow ECO_CHANGES=$(ECO_CHANGES) \
+		PARTITION_VIEWS=$(dir $(PARTITION_LIB)) $(LAYOUT) -log $(ECO_BUILD)/metal_eco.log flow/metal_eco.tcl > /dev/null \
+		|| { tail -30 $(ECO_BUILD)/metal_eco.log; exit 1; }
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	$(MERGE_GDS) -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ -rd top_name=$(LEVEL) $(ECO_MERGE_ARGS) \
+		> $(ECO_BUILD)/merge_gds.log 2>&1 || { tail -30 $(ECO_BUILD)/merge_gds.log; exit 1; }
+endif
+
+# METAL-ONLY CHECK
+# The ECO's GDS and DEF against the base's: the layers below M1, and every cell's master and
+# placement, must be equal. The nets whose wires or pins changed are listed with their routed
+# length before and after.
+METAL_ONLY = $(PYTHON_EXE) scripts/check_metal_only.py --top $(LEVEL)
+.PHONY: check-metal-only check-metal-only-bad
+check-metal-only:
+	@$(METAL_ONLY) --base-gds $(BUILD)/final.gds --base-def $(BUILD)/final.def --eco-gds $(ECO_BUILD)/final.gds \
+		--eco-def $(ECO_BUILD)/final.def > $(ECO_BUILD)/metal_only.txt 2>&1; status=$$?; cat $(ECO_BUILD)/metal_only.txt; exit $$status
+
+# The check must reject this copy of the ECO: its first logic cell moved by one site in the DEF
+# and the GDS, and a LISD box added to the GDS.
+check-metal-only-bad:
+	@mkdir -p $(ECO_BUILD)/bad
+	$(PYTHON_EXE) tests/cases/bad_metal_only.py --top $(LEVEL) --gds $(ECO_BUILD)/final.gds --def $(ECO_BUILD)/final.def \
+		--out-gds $(ECO_BUILD)/bad/final.gds --out-def $(ECO_BUILD)/bad/final.def
+	$(MAKE) --no-print-directory check-metal-only ECO_BUILD=$(ECO_BUILD)/bad
+
+# METAL REVISION 1
+# The revision's RTL and benches are the frozen ones with the patches in eco/, applied to a copy
+# (eco/eco.mk). The copy's synthesis is the reference for equivalence. Its layout is the base's,
+# with the top's spares connected by the metal-only ECO stage from REVISION_CHANGES.
+include eco/eco.mk
+REVISION_CHANGES := eco/rev1_top.changes
+REVISION_SYNTH := build/efa_top_rev1
+REVISION_TOP := build/efa_top_eco
+# The project's checks of the revised top: its own folders, the patched benches, and the base's
+# activity for IR, since the revision only adds 14 cells to the workload's netlist.
+REVISION_CHECKS := TOP_DB=$(REVISION_TOP)/final.odb TOP_NETLIST=$(REVISION_TOP)/final.v \
+	TOP_SPEF=$(REVISION_TOP)/final.spef CHECKS_DIR=build/checks_rev1 NETSIM=build/netsim_rev1 BENCH_ROOT=$(ECO_SRC)/
+
+.PHONY: revision revision-synth signoff-revision check-spares-revision
+revision:
+	$(MAKE) --no-print-directory LEVEL=efa_top metal-eco ECO_CHANGES=$(REVISION_CHANGES)
+
+revision-synth: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory LEVEL=efa_top BUILD=$(REVISION_SYNTH) DESIGN=$(ECO_SRC)/designs/efa_top.json synth
+
+check-spares-revision:
+	LEVEL=efa_top DATABASE=$(REVISION_TOP)/final.odb PLACED=build/efa_top/spares.tsv USED=$(REVISION_CHANGES) \
+		$(SPARE_CHECK)
+
+# The base must have been signed off (make signoff): the revision takes its databases, its
+# partition report and its activity. Its checks run beside its sign-off run.
+signoff-revision:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; date -u +"revision sign-off start %F %T"; \
+	$(MAKE) --no-print-directory revision || status=1; \
+	$(MAKE) --no-print-directory revision-synth || status=1; \
+	( $(call SIDE,signoff run -j 8 $(SIGNOFF_FLAGS) signoff/efa_top_eco.toml --out build/signoff_top_eco,signoff_top_eco) ) & signoff_top_eco=$$!; \
+	( $(call SIDE,status=0; for check in check-metal-only check-spares-revision; do \
+		$(MAKE) --no-print-directory LEVEL=efa_top $$check || status=1; done; \
+		for check in check-flat-timing check-clock-arrival check-utilization scan-shift-efa_top reset-x-efa_top \
+		bist-tap-netlist; do $(MAKE) --no-print-directory $(REVISION_CHECKS) $$check || status=1; done; \
+		$(MAKE) --no-print-directory $(REVISION_CHECKS) -o $(ACTIVITY_DIR)/efa_top.saif -o $(ACTIVITY_DIR)/efa_part.saif \
+		check-ir || status=1; test $$status = 0,revision_checks) ) & revision_checks=$$!; \
+	$(call SIDE_END,revision_checks); $(call SIDE_END,signoff_top_eco); \
+	date -u +"revision sign-off end %F %T"; exit $$status
+
 # LAYOUT PICTURES
-# Drawn by KLayout from each level's merged GDS: partitions, SRAMs, logic, the spine and the
-# pins. The SRAM is an empty cell in the GDS, so its outline comes from its LEF.
+# Drawn by KLayout from each level's merged GDS: partitions, SRAMs, logic, the spine, the pins
+# and the spare groups. The top is the metal revision's. The SRAM is an empty cell in the GDS,
+# so its outline comes from its LEF.
 LAYOUT_VIEW = $(PYTHON_EXE) scripts/layout_view.py --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 .PHONY: pictures
 pictures: doc/efa_top_layout.png doc/efa_part_layout.png
 
-doc/efa_top_layout.png: build/efa_top/final.gds scripts/layout_view.py
-	$(LAYOUT_VIEW) --gds build/efa_top/final.gds --def build/efa_top/final.def --top efa_top --out $@
+doc/efa_top_layout.png: $(REVISION_TOP)/final.gds scripts/layout_view.py
+	$(LAYOUT_VIEW) --gds $(REVISION_TOP)/final.gds --def $(REVISION_TOP)/final.def --top efa_top --out $@ \
+		--spares build/efa_top/spares.tsv --partition-spares build/efa_part/spares.tsv --used $(REVISION_CHANGES)
 
 doc/efa_part_layout.png: build/efa_part/final.gds scripts/layout_view.py
-	$(LAYOUT_VIEW) --gds build/efa_part/final.gds --def build/efa_part/final.def --top efa_part --out $@
+	$(LAYOUT_VIEW) --gds build/efa_part/final.gds --def build/efa_part/final.def --top efa_part --out $@ \
+		--spares build/efa_part/spares.tsv
 
 # TOP FLOORPLAN AND SCAN RULES
 check-top-floorplan:
@@ -284,7 +381,7 @@ signoff:
 	( $(call SIDE,$(MAKE) --no-print-directory $(ACTIVITY_DIR)/efa_top.saif,top_activity) ) & top_activity=$$!; \
 	$(call SIDE_END,signoff_part); \
 	( $(call SIDE,signoff run -j 8 $(SIGNOFF_FLAGS) signoff/efa_top.toml --out build/signoff_top,signoff_top) ) & signoff_top=$$!; \
-	( $(call SIDE,status=0; for check in check-flat-timing check-clock-arrival check-utilization \
+	( $(call SIDE,status=0; for check in check-flat-timing check-clock-arrival check-utilization check-spares \
 		scan-shift-efa_top reset-x-efa_top bist-tap-netlist; do \
 		$(MAKE) --no-print-directory $$check || status=1; done; test $$status = 0,top_checks) ) & top_checks=$$!; \
 	$(call SIDE_END,top_activity); \
@@ -293,12 +390,15 @@ signoff:
 	date -u +"signoff end %F %T"; exit $$status
 
 # RELEASE
-# The sign-off runs at the release bars (every check, nothing open, the top's bench alone), then
-# the hand-off views and the layout pictures of the same databases.
+# The base's sign-off runs at the release bars (every check, nothing open, the top's bench
+# alone), then the metal revision's, and the hand-off views and layout pictures of the revised
+# top.
 .PHONY: release
 release:
 	@status=0; $(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) handoff || status=1; $(MAKE) pictures || status=1; exit $$status
+	$(MAKE) signoff-revision SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) handoff HANDOFF_TOP=$(REVISION_TOP) HANDOFF_SIGNOFF=build/signoff_top_eco/report.json || status=1; \
+	$(MAKE) pictures || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 # CI

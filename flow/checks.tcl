@@ -1,10 +1,33 @@
 # FLOW CHECKS
-# The stage stops on an unconstrained endpoint, an illegal macro or an unconnected supply.
+# The stage stops on an unconstrained endpoint, an illegal macro or an unconnected supply. The
+# spare flops' clock pins are tied low, and are the only pins allowed in the list of unclocked
+# registers.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -generated_clocks
-set setup_gaps [string trim [utl::teeStringEnd]]
-if {$setup_gaps ne ""} {
-    error "checks: the constraints leave gaps:\n$setup_gaps"
+set setup_report [utl::teeStringEnd]
+set gaps {}
+set heading ""
+set listed 0
+foreach line [concat [split $setup_report "\n"] Warning:] {
+    if {[string match Warning:* $line]} {
+        if {$heading ne "" && !$listed} {
+            lappend gaps $heading
+        }
+        set heading $line
+        set listed 0
+        continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+        continue
+    }
+    incr listed
+    if {![string match "*unclocked register*" $heading] || ![string match spare_*_flop_*/CLK $item]} {
+        lappend gaps "$heading $item"
+    }
+}
+if {[llength $gaps]} {
+    error "checks: the constraints leave gaps:\n[join $gaps \n]"
 }
 
 set block [ord::get_db_block]

@@ -18,6 +18,7 @@ foreach channel [[ord::get_db_block] getBlockages] {
 
 source flow/scan_stitch.tcl
 global_connect
+source flow/spares.tcl
 
 # REPAIR AND LEGALIZATION
 # Setup is repaired here on ideal clocks, without pin swaps, so that the placed netlist keeps the
@@ -25,6 +26,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spares
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement

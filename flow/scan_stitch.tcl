@@ -1,11 +1,11 @@
 # SCAN STITCHING
 # The flops are cut into bands of equal count from north to south, one chain each, and each band
 # is chained from west to east, so that a chain runs from its input at the west end of the north
-# edge to its output at the east end.
+# edge to its output at the east end. Spare flops stay out of the chains.
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }

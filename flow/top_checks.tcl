@@ -1,8 +1,8 @@
 # FLOW CHECKS
 # The stage stops on an unconstrained endpoint, an illegal macro or an unconnected supply. The
-# asynchronous resets are the one exception to check_setup: they are bounded by set_max_delay
+# asynchronous resets are one exception to check_setup: they are bounded by set_max_delay
 # instead of an input delay, so their ports and the synchronizer stages that they feed directly
-# are allowed in its lists.
+# are allowed in its lists. The spare flops' clock pins, which are tied low, are the other.
 set block [ord::get_db_block]
 set resets {rst_n axi_rst_n trst_n}
 set reset_loads [lmap pin [get_fanout -from [get_ports $resets] -endpoints_only -flat] {get_full_name $pin}]
@@ -25,6 +25,9 @@ foreach line [split $setup_report "\n"] {
         continue
     }
     if {[string match "*unconstrained endpoints*" $heading] && $item in $reset_loads} {
+        continue
+    }
+    if {[string match "*unclocked register*" $heading] && [string match spare_*_flop_*/CLK $item]} {
         continue
     }
     lappend gaps "$heading $item"

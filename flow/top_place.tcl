@@ -189,6 +189,15 @@ global_placement -timing_driven -density 0.8 -keep_resize_below_overflow 0
 source flow/top_scan_stitch.tcl
 global_connect
 
+# The clock trunk, its column buffers and the local taps stand on the spine's middle line, and
+# the trunk's wires drop to them from M6. With a spare group under that line the router carried
+# the west half's trunk 30 um on M2 and M3 and partition 0 came 55 ps late, so the spares keep
+# six rows clear on each side of it.
+set spine_middle [expr {$spine_south + round($spine_height * $dbu / 2)}]
+set spare_keepout [list [list [[$block getDieArea] xMin] [expr {$spine_middle - round(6 * $row_height * $dbu)}] \
+    [[$block getDieArea] xMax] [expr {$spine_middle + round(6 * $row_height * $dbu)}]]]
+source flow/spares.tcl
+
 # REPAIR AND LEGALIZATION
 # Slew and load are repaired with a fifth of the limit in hand, as on the global routes, so that
 # the routed database needs no slew repair. Setup is repaired at SS on ideal clocks, without pin
@@ -197,6 +206,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 join_regions
 detailed_placement
+fix_spares
 
 # Buffers that stood over a partition have moved to their region's edge, which lengthens some
 # wires again: they are repaired once more on the legal places.

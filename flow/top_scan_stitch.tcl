@@ -5,12 +5,13 @@
 #
 # The TAP's scanned flops (its status synchronizers) are clocked by tck. They form one run in
 # the middle of the chain nearest to them, so that every chain begins and ends on clk and
-# changes clock only twice. No chain ends on a synchronizer's first stage.
+# changes clock only twice. No chain ends on a synchronizer's first stage. Spare flops stay out
+# of the chains.
 set block [ord::get_db_block]
 set core_flops {}
 set test_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lassign [$inst getLocation] x y
         if {[string match u_tap.* [$inst getName]]} {
             lappend test_flops [list $inst $x $y]

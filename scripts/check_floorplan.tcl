@@ -188,11 +188,12 @@ proc next_stops {net} {
     return $stops
 }
 
+# Spare flops stay out of the chains.
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[string match SDFH* [$master getName]]} {

@@ -1,7 +1,8 @@
 # PROJECT CHECKS
-# Flat timing, clock arrival, utilization and SLVT share, and static IR drop at 1.25 times the
-# workload's power. Each check exits 1 on a miss or when it cannot run, and each has a -bad
-# target that runs it on a faulty input from tests/cases, which it must reject.
+# Flat timing, clock arrival, utilization and SLVT share, static IR drop at 1.25 times the
+# workload's power, and the spare cells' reach. Each check exits 1 on a miss or when it cannot
+# run, and each has a -bad target that runs it on a faulty input from tests/cases, which it
+# must reject.
 CHECKS_DIR := build/checks
 CHECK_THREADS := 3
 CHECK_LAYOUT = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(LAYOUT))
@@ -28,6 +29,7 @@ ACTIVITY_DIR := build/checks/activity
 .PHONY: check-clock-arrival check-clock-arrival-part check-clock-arrival-placed check-clock-arrival-bad
 .PHONY: check-utilization check-utilization-part check-utilization-bad
 .PHONY: check-ir check-ir-part check-ir-top check-ir-bad
+.PHONY: check-spares check-spares-bad
 
 # Every check runs, and the target fails if any failed.
 checks:
@@ -191,3 +193,20 @@ check-ir-bad: $(ACTIVITY_DIR)/efa_part.saif
 	DATABASE=$(PART_DB) BAD_DATABASE=$(CHECKS_DIR)/bad/ir.odb $(CHECK_LAYOUT) tests/cases/bad_ir_drop.tcl
 	$(MAKE) --no-print-directory check-ir-part CHECKS_DIR=$(CHECKS_DIR)/bad PART_DB=$(CHECKS_DIR)/bad/ir.odb \
 		IR_MAPS=$(CHECKS_DIR)/bad/maps
+
+# SPARE CELLS
+# Every register within 40 um of a spare flop and of a group of spare gates, every group complete,
+# its inputs tied and its outputs open, and every spare where the placement stage left it.
+SPARE_CHECK = MAX_DISTANCE_UM=40 $(CHECK_LAYOUT) scripts/check_spares.tcl
+
+check-spares:
+	@status=0; for level in efa_part efa_top; do \
+		LEVEL=$$level DATABASE=build/$$level/final.odb PLACED=build/$$level/spares.tsv $(SPARE_CHECK) || status=1; \
+	done; exit $$status
+
+# The bad database has every spare group within 45 um of the register nearest the partition's
+# centre deleted.
+check-spares-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	DATABASE=$(PART_DB) BAD_DATABASE=$(CHECKS_DIR)/bad/spares.odb $(CHECK_LAYOUT) tests/cases/bad_spares.tcl
+	LEVEL=efa_part DATABASE=$(CHECKS_DIR)/bad/spares.odb PLACED=build/efa_part/spares.tsv $(SPARE_CHECK)

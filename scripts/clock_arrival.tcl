@@ -22,6 +22,10 @@ foreach pin [all_registers -clock_pins] {
     if {"tck" in $clocks} {
         continue
     }
+    # Spare flops have their clock pins tied low until an ECO uses them.
+    if {![llength $clocks] && [regexp {(^|/)spare_[0-9]+_flop_[0-9]+/CLK$} $name]} {
+        continue
+    }
     if {[llength $clocks] != 1} {
         lappend faults "$name has clocks {$clocks}"
         continue

@@ -102,7 +102,9 @@ def trace(module, blocks, chains):
                         raise ChainError(f"{instance.name} has scan_out[{block_chain}] open")
         except ChainError as error:
             chain.error = f"{error} after {chain.flops} flops"
-    flops = [instance.name for instance in module.instances if FLOP.match(instance.master)]
+    # Spare flops stay out of the chains.
+    flops = [instance.name for instance in module.instances
+             if FLOP.match(instance.master) and not instance.name.startswith("spare_")]
     unchained = [name for name in flops if name not in placed]
     return result, len(flops), unchained
 
