@@ -26,6 +26,10 @@ parser.add_argument("--partition", default="efa_part")
 parser.add_argument("--width", type=int, default=1400)
 parser.add_argument("--test-pins", default=r"^(scan_|tck$|tms$|tdi$|tdo|trst_n$|test_mode$)")
 parser.add_argument("--supplies", default="VDD,VSS")
+parser.add_argument("--spares", help="the level's spare cells as placed (spares.tsv, DEF units)")
+parser.add_argument("--partition-spares", help="the partition's spares.tsv, marked in every placement")
+parser.add_argument("--used", help="an ECO change list; the spares that it connects are marked as used")
+parser.add_argument("--def-units", type=int, default=1000, help="DEF units per micron of the spares lists")
 args = parser.parse_args()
 started = time.time()
 
@@ -262,6 +266,54 @@ add("sram", to_region(srams))
 add("partition", to_region(partitions))
 add("die", to_region([die]))
 add("host_pins", pin_marks(host_pins, 14, 3))
+
+
+# SPARE GROUPS
+# A square of 9 pixels at least marks each group, over the group's own cells; a group with a
+# spare that the ECO connects is marked as used.
+def spare_groups(path):
+    groups = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            match = re.match(r"^spare_(\d+)_", fields[0])
+            if len(fields) != 5 or not match:
+                fail(f"cannot read {path}: {line.strip()}")
+            x, y = int(fields[2]) / args.def_units, int(fields[3]) / args.def_units
+            groups.setdefault(match.group(1), []).append((fields[0], x, y))
+    if not groups:
+        fail(f"no spare in {path}")
+    return groups
+
+
+def spare_marks(groups, used_names):
+    free, used = db.Region(), db.Region()
+    for members in groups.values():
+        xs = [x for _, x, _ in members]
+        ys = [y for _, _, y in members]
+        box = db.DBox(min(xs), min(ys), max(xs) + 1.0, max(ys) + 1.0)
+        box = box.enlarged(max(0.0, (9 * pixel - box.width()) / 2), max(0.0, (9 * pixel - box.height()) / 2))
+        (used if any(name in used_names for name, _, _ in members) else free).insert(box.to_itype(dbu))
+    return free, used
+
+
+used_spares = set()
+if args.used:
+    with open(args.used) as handle:
+        used_spares = set(re.findall(r"^\s*connect\s+(spare_\S+)", handle.read(), re.M))
+spare_entries = []
+if args.spares:
+    free, used = spare_marks(spare_groups(args.spares), used_spares)
+    add("spares", free)
+    add("spares_used", used)
+    spare_entries.append(("spares", "spare groups"))
+    if args.used:
+        spare_entries.append(("spares_used", "spares used by the ECO"))
+if args.partition_spares and partitions:
+    free, _ = spare_marks(spare_groups(args.partition_spares), set())
+    add("spares", free, partition_cell)
+    if not spare_entries:
+        spare_entries.append(("spares", "spare groups"))
 add("test_pins", pin_marks(test_pins, 14, 3))
 
 # Routing is drawn only for a partition. On the top it would hide the partitions' cells.
@@ -296,6 +348,7 @@ else:
     entries = [("sram", f"SRAM {args.sram}"), ("logic", "standard cells"),
                ("routing", f"routing {routing_names[0]} to {routing_names[-1]}"),
                ("host_pins", "ports"), ("test_pins", "scan and test ports")]
+entries += spare_entries
 swatch = text_pixels * pixel
 line = 1.5 * swatch
 x = die.left
@@ -353,6 +406,8 @@ else:
 show(picture_layer("partition"), 0x303030, width=2, hollow=True)
 show(picture_layer("die"), 0x000000, hollow=True)
 show(picture_layer("test_pins"), 0x8a8a8a)
+show(picture_layer("spares"), 0xe01818, width=2, hollow=True)
+show(picture_layer("spares_used"), 0xe01818, 0x600000, width=2)
 show(picture_layer("text_halo"), 0xffffff)
 show(picture_layer("text"), 0x101010)
 show(picture_layer("host_pins"), 0xd0107a)
