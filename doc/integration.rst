@@ -466,6 +466,33 @@ without a flag. On the final netlists of the release the BIST runs pass in the s
 gate-level simulation, and the BIST and both TAP runs pass in the project's four-state
 netlist simulations.
 
+Spare cells and metal revisions
+===============================
+
+The block is delivered as metal revision 1: the base layout, from which the base layers would
+be made, with spare cells of the top connected in the metal layers. The revision reads ``ID``
+0x0EFA0101, whose low byte is the metal revision, and adds the sticky ``STATUS`` bit
+``result_stall`` (interface notes). Its cells, their places and every layer below M1 are those
+of the base, and ``make check-metal-only`` compares them.
+
+Both levels hold groups of spare cells for later fixes (the plan gives their content):
+
+- The partition has 18 groups (306 cells, 36 of them flops), spread over its logic and its
+  SRAM channels, in each of the eight placements.
+- The top has 17 groups (289 cells, 34 flops) along the spine, from the west channel to the
+  east end, clear of the clock trunk's line. Revision 1 uses 15 of their cells in groups 02
+  and 03 under column 0, and 32 flops and 174 gates remain.
+- Every register lies within 40 um (Manhattan) of a spare flop and of a group's gates in the
+  base, which ``make check-spares`` measures. ``build/LEVEL/spares.tsv`` lists every spare
+  with its cell and place.
+
+A further metal-only change is made by the block's owner, not at integration. Its RTL and
+testbench changes go into new patches in ``eco/``, its edits into a change list, and ``make
+metal-eco LEVEL=efa_top ECO_CHANGES=FILE`` writes the revised top to ``build/efa_top_eco``. A
+change to the partition is made the same way with ``LEVEL=efa_part``, and its GDS then replaces
+the partition's in the top (``ECO_PARTITION_GDS``). The hand-off views of a revision are built
+from its own folder and sign-off run, as ``make release`` does for revision 1.
+
 Estimates
 =========
 

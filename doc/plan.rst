@@ -692,3 +692,68 @@ times. This hand estimate leaves out the vias. The routed partition read 0.23% i
 (commit 4b2aff4) and 0.334% (VDD) and 0.311% (VSS) at 1.25 times the workload in the
 project's own run; the M5 straps stand every 2.842 um, eight to each SRAM column, so that
 every channel row ends near a strap.
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry groups of spare cells in their base layout, so that a late fix can be made
+in the metal layers alone. Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
+AOI22x1, one OAI22x1, one XOR2x1 and two SDFHx1, the scan flop that the registers use, with
+four TIELOx1 cells that tie every input low (at most 8 inputs to a tie cell). The cells stand
+in four rows about 2.2 um wide, so that a group also fits into the 4 um rows of the
+partition's SRAM channels, which hold registers too. Every output is left open.
+
+- The groups are placed after global placement, where the registers are. Group centres are
+  picked greedily until every register lies within 32 um (Manhattan, cell centre to group
+  centre) of one. Detailed placement legalises them, and they are then fixed and set
+  dont_touch, so that no later stage moves, resizes or removes them.
+- At the top the groups keep six rows clear on each side of the spine's middle line, where
+  the clock trunk, its column buffers and the local taps stand. With a group under that line
+  the router carried the west half's trunk 30 um on M2 and M3, and partition 0's clock came
+  55 ps late.
+- ``make check-spares`` measures the routed databases and fails when a register lies more
+  than 40 um from a spare flop or from the centre of a group's gates, when a group is
+  incomplete, or when a spare has moved, changed, lost its tie or gained a load.
+
+The spares are RVT, as are the registers and most of the logic. A spare gate mends the
+function of a path that has ordinary slack, and RVT keeps its leakage low and leaves the SLVT
+share untouched. A fix that needs SLVT speed needs a base-layer change in any case.
+
+A spare flop gets its clock in an ECO by moving its CLK pin from the tie net to the nearest
+leaf net of the clock that it needs. That adds one pin (0.45 fF) and a short wire to the leaf,
+so the leaf's registers arrive a little later. On the partition, with placement estimates,
+the nearest leaf to three spare flops lay under 1 um away with 32 to 38 registers, and the
+flop made them 0.2 to 0.4 ps later at SS, with 0.5 to 0.9 ps more clock slew. A flop on a leaf
+that arrives well after the port reference needs its inputs from ports delayed for hold, and
+the group's buffers serve for that.
+
+The spare flops are not in the scan chains: their scan enable and scan input are tied low. A
+flop used in an ECO is therefore a flop without scan. The chains keep their lengths, and the
+test coverage loses the faults that only that flop would observe or control.
+
+Metal-only ECO
+--------------
+
+A metal-only change is a list of edits, one a line, ``connect INSTANCE PIN NET``, applied by
+``make metal-eco LEVEL=... ECO_CHANGES=FILE`` to the level's routed database. The stage moves
+each listed pin to the named net (a new net where none exists), routes the nets that it
+touched with incremental global routing and the detailed router, extracts them again, and
+writes the database, DEF, netlist, SPEF, merged GDS and timing views to ``build/LEVEL_eco``.
+It fails when a net ends with two drivers, or with a driver and no load, when the router
+leaves a violation, and when any cell, fill and taps included, differs from the base in
+master, place or orientation. ``make check-metal-only`` then compares the GDS with the base's
+on every layer below M1 (wells, fins, active, gate, local interconnect, V0, the VT and
+boundary layers) and the DEF's cells, and lists the nets whose wires changed.
+
+A functional change is first made to the specification, the RTL and the testbench as patches
+in ``eco/``, which ``eco/eco.mk`` applies to a copy in ``build/eco_src``. The base's RTL and
+scripts stay as they are, so that make rebuilds the base that the masks were made from. The
+patched RTL is synthesised as the reference for equivalence, and its netlist shows which
+registers and cones changed. The nets that the change must tap are found in the base's netlist
+with ``scripts/eco_trace.py``, which prints a net's driver cone and finds the nets that equal
+a given function of ports and registers by simulating the netlist from biased random states.
+The edits are then written by hand onto the nearest groups. Every register keeps the polarity
+of the RTL (a spare flop holds D, and its QN gives the complement), because sign-off proves the
+netlist register by register. The revision has its own sign-off configuration
+(``signoff/efa_top_eco.toml``), with the same limits and a ``[frozen]`` table that holds the
+base's placement and base layers.
