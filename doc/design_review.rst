@@ -245,6 +245,99 @@ Found during the work
        branch came 23 ps late at FF.
      - clock arrival check, flat timing at SS and FF
 
+Review of metal revision 1
+==========================
+
+The spare cells, the metal-only ECO and the specification of revision 1 were reviewed from the
+requirements, the plan and the interface notes alone, by a reader who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - A one-cycle stall in the cycle at which a core reset takes effect is lost if the
+       register that holds it until an ``axi_clk`` edge is reset with the core.
+     - medium
+     - The held event has no reset; the interface notes say that such a stall is recorded.
+     - not tested: the bench treats stalls within 8 cycles of a reset as unknown
+   * - 34
+     - "An event in the same ``axi_clk`` cycle as the clearing write" has two readings (the
+       cycle of the handshake or of the write's effect), and both designs meet it.
+     - medium
+     - The interface notes say that the register file takes a stall at the first ``axi_clk``
+       edge after its ``clk`` edge, and that a stall taken at the edge at which the clearing
+       write takes effect wins.
+     - not tested: the bench treats stalls near a clearing write as unknown
+   * - 35
+     - A stall whose sampling edge falls in an AXI reset alone is either lost or recorded, and
+       the specification did not say which.
+     - medium
+     - The interface notes say that it is not recorded.
+     - reset_axi (a stall before the reset is cleared by it); the edge case itself is not
+       tested
+   * - 36
+     - A change made with ``LEVEL=efa_part`` alone leaves the top's ``ID`` unchanged, and the
+       ID bits are folded constants, so each revision builds its bit from spare gates.
+     - medium
+     - Every metal revision must change the top's ID, so a partition change brings a top change
+       with it. Tie cells for the revision bits are left for the next base layout.
+     - open
+   * - 37
+     - The TAP's IDCODE is the same on every revision, and the ``ID`` reset column gives
+       revision 1's value for a base that reads 0x0EFA0100.
+     - low
+     - The interface notes give each revision's ID and say that IDCODE does not follow the
+       metal revision.
+     - smoke (ID of revision 1), the base bench (revision 0)
+   * - 38
+     - A partition ECO would be judged only through the partition's timing views at the top;
+       its own timing, DRC and antennas would go unchecked.
+     - high
+     - The plan states that a partition change needs its own sign-off configuration with a
+       ``[frozen]`` table, and views and flat timing rebuilt from it; revision 1 changes only
+       the top.
+     - not built yet
+   * - 39
+     - If only the touched nets were extracted again, the router's moves of neighbouring wires
+       would leave stale parasitics.
+     - medium
+     - None needed: the stage extracts the whole layout, and sign-off extracts again; the plan
+       now says so.
+     - metal-eco stage, the revision's sign-off run
+   * - 40
+     - A metal-only change cannot take the flow's antenna diodes, and the stage's antenna check
+       does not stop it.
+     - low
+     - Antennas are mended with metal jumps in the router; any left are reported. Making the
+       stage fail on them is open.
+     - final_antennas.rpt of the revision (0 violations)
+   * - 41
+     - An edit that takes the last load from an existing gate is refused as a driver without a
+       load, though it is a valid change.
+     - low
+     - Left as it is for revision 1, which has no such edit; the plan names the limit.
+     - open
+   * - 42
+     - A compare of the layers below M1 by a fixed list would miss gate cut, selects and other
+       mask layers.
+     - medium
+     - The comparison takes every layer but M1 to M9 and their vias; the plan lists the layer
+       groups.
+     - check-metal-only; check-metal-only-bad (a LISD box added)
+   * - 43
+     - "The nearest leaf" may be a gated leaf or lie 40 um away, where the wire adds about 7 ps
+       to the flop and 5 ps to its leaf.
+     - low
+     - The change list names the leaf net behind the right clock gate; the plan gives the
+       figure, and hold is judged on the extracted revision.
+     - the revision's sign-off run (slack), eco_paths.rpt
+
 Surviving mutants
 =================
 

@@ -272,15 +272,21 @@ taken; ``overflow`` (sticky) as above; ``table_refused`` (sticky) when a ``TABLE
 was refused because a batch was open or BIST was running.
 ``result_stall`` (sticky) is set by any ``clk`` cycle in which ``m_valid`` is high and
 ``m_ready`` is low. Because ``m_valid`` is held low while the core domain is in reset, such a
-cycle lies outside a core reset. The result stream holds the event until the next
-``axi_clk`` edge, so a stall of a single ``clk`` cycle is recorded. Like the other sticky
-bits, it is cleared by writing 1 to its bit of ``STATUS_CLEAR`` and by an AXI reset. An event
-in the same ``axi_clk`` cycle as the clearing write wins, and the bit stays set.
+cycle lies outside a core reset. The result stream holds the event in a register that no reset
+clears, and the register file takes it at the first ``axi_clk`` edge after the ``clk`` edge
+that ends the stall, so a stall of a single ``clk`` cycle is recorded in either phase of
+``axi_clk``, also when a core reset takes effect at that edge. Like the other sticky bits, it
+is cleared by writing 1 to its bit of ``STATUS_CLEAR``, at the ``axi_clk`` edge at which the
+write takes effect, and by an AXI reset. A stall taken at the same edge as the clearing write
+wins, and the bit stays set. A stall whose ``axi_clk`` edge falls while the AXI domain is in
+reset is not recorded.
 
 The low byte of ``ID`` is the metal revision. It counts the changes made to the layout in
 the metal layers alone, with spare cells, after the base layout. The base layout (revision 0)
 reads 0x0EFA0100 and has no ``result_stall`` bit (``STATUS[10]`` reads 0). Revision 1 adds
-``ID`` 0x0EFA0101 and ``result_stall``.
+``ID`` 0x0EFA0101 and ``result_stall``. Every later metal revision, of the top or of the
+partition, must change the low byte of ``ID``, so a partition change brings a change of the
+top with it. The TAP's IDCODE (0x1EFA7001) does not follow the metal revision.
 
 Loading the table
 -----------------

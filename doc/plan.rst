@@ -719,13 +719,17 @@ The spares are RVT, as are the registers and most of the logic. A spare gate men
 function of a path that has ordinary slack, and RVT keeps its leakage low and leaves the SLVT
 share untouched. A fix that needs SLVT speed needs a base-layer change in any case.
 
-A spare flop gets its clock in an ECO by moving its CLK pin from the tie net to the nearest
-leaf net of the clock that it needs. That adds one pin (0.45 fF) and a short wire to the leaf,
-so the leaf's registers arrive a little later. On the partition, with placement estimates,
-the nearest leaf to three spare flops lay under 1 um away with 32 to 38 registers, and the
-flop made them 0.2 to 0.4 ps later at SS, with 0.5 to 0.9 ps more clock slew. A flop on a leaf
-that arrives well after the port reference needs its inputs from ports delayed for hold, and
-the group's buffers serve for that.
+A spare flop gets its clock in an ECO by moving its CLK pin from the tie net to a leaf net of
+the clock that it needs, behind the same clock gate as the registers that it works with (the
+change list names the leaf net). That adds one pin (0.45 fF) and a wire to the leaf, so the
+leaf's registers arrive a little later. On the partition, with placement estimates, the
+nearest leaf to three spare flops lay under 1 um away with 32 to 38 registers, and the flop
+made them 0.2 to 0.4 ps later at SS, with 0.5 to 0.9 ps more clock slew. A leaf 40 um away, the
+most that the coverage rule allows, would add about 7 ps to the new flop and 5 ps to its leaf
+(Elmore, at the flow's clock wire estimate), so the revision's hold is judged on its extracted
+layout. In revision 1 the two flops' leaves lie 10.9 and 1.7 um from their groups. A flop on a
+leaf that arrives well after the port reference needs its inputs from ports delayed for hold,
+and the group's buffers serve for that.
 
 The spare flops are not in the scan chains: their scan enable and scan input are tied low. A
 flop used in an ECO is therefore a flop without scan. The chains keep their lengths, and the
@@ -737,13 +741,25 @@ Metal-only ECO
 A metal-only change is a list of edits, one a line, ``connect INSTANCE PIN NET``, applied by
 ``make metal-eco LEVEL=... ECO_CHANGES=FILE`` to the level's routed database. The stage moves
 each listed pin to the named net (a new net where none exists), routes the nets that it
-touched with incremental global routing and the detailed router, extracts them again, and
-writes the database, DEF, netlist, SPEF, merged GDS and timing views to ``build/LEVEL_eco``.
-It fails when a net ends with two drivers, or with a driver and no load, when the router
-leaves a violation, and when any cell, fill and taps included, differs from the base in
-master, place or orientation. ``make check-metal-only`` then compares the GDS with the base's
-on every layer below M1 (wells, fins, active, gate, local interconnect, V0, the VT and
-boundary layers) and the DEF's cells, and lists the nets whose wires changed.
+touched with incremental global routing and the detailed router, extracts the whole layout
+again, and writes the database, DEF, netlist, SPEF, merged GDS and timing views to
+``build/LEVEL_eco``. The router may move the wires of neighbouring nets, which the whole
+extraction covers. Antennas are mended with metal jumps only, and the stage reports any that
+remain without stopping. It fails when a net ends with two drivers, or with a driver and no
+load (so an edit that takes the last load away from an existing gate is refused, which a
+later change may need to allow), when the router leaves a violation, and when any cell, fill and taps
+included, differs from the base in master, place or orientation. ``make check-metal-only``
+then compares the GDS with the base's on every layer but M1 to M9 and their vias (wells, fins,
+active, gate and gate cut, selects, local interconnect, V0, the VT and boundary layers) and
+the DEF's cells, and lists the nets whose wires changed.
+
+A change of the partition runs the same stage with ``LEVEL=efa_part``. It needs a sign-off
+configuration of its own for the partition, with a ``[frozen]`` table, and views and flat
+timing rebuilt from it, which revision 1 did not need and which are not written yet. The
+revision's number is held in the top's ``ID``, so a partition change brings a top change with
+it. The ID bits are constants that synthesis folds into the read multiplexer, so each revision
+builds its bit from spare gates; tie cells kept for the revision bits would make that a change
+of one via, and are left for the next base layout.
 
 A functional change is first made to the specification, the RTL and the testbench as patches
 in ``eco/``, which ``eco/eco.mk`` applies to a copy in ``build/eco_src``. The base's RTL and
