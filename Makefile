@@ -272,8 +272,8 @@ include eco/eco.mk
 REVISION_CHANGES := eco/rev1_top.changes
 REVISION_SYNTH := build/efa_top_rev1
 REVISION_TOP := build/efa_top_eco
-# The project's checks of the revised top: its own folders, the patched benches, and the base's
-# activity for IR, since the revision only adds 14 cells to the workload's netlist.
+# The project's checks of the revised top: its own folders and the patched benches. Its IR check
+# simulates the workload on the revised netlist again, into the activity folder.
 REVISION_CHECKS := TOP_DB=$(REVISION_TOP)/final.odb TOP_NETLIST=$(REVISION_TOP)/final.v \
 	TOP_SPEF=$(REVISION_TOP)/final.spef CHECKS_DIR=build/checks_rev1 NETSIM=build/netsim_rev1 BENCH_ROOT=$(ECO_SRC)/
 
@@ -288,8 +288,8 @@ check-spares-revision:
 	LEVEL=efa_top DATABASE=$(REVISION_TOP)/final.odb PLACED=build/efa_top/spares.tsv USED=$(REVISION_CHANGES) \
 		$(SPARE_CHECK)
 
-# The base must have been signed off (make signoff): the revision takes its databases, its
-# partition report and its activity. Its checks run beside its sign-off run.
+# The base must have been signed off (make signoff): the revision takes its databases and its
+# partition report. Its checks run beside its sign-off run.
 signoff-revision:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; date -u +"revision sign-off start %F %T"; \
 	$(MAKE) --no-print-directory revision || status=1; \
@@ -299,8 +299,8 @@ signoff-revision:
 		$(MAKE) --no-print-directory LEVEL=efa_top $$check || status=1; done; \
 		for check in check-flat-timing check-clock-arrival check-utilization scan-shift-efa_top reset-x-efa_top \
 		bist-tap-netlist; do $(MAKE) --no-print-directory $(REVISION_CHECKS) $$check || status=1; done; \
-		$(MAKE) --no-print-directory $(REVISION_CHECKS) -o $(ACTIVITY_DIR)/efa_top.saif -o $(ACTIVITY_DIR)/efa_part.saif \
-		check-ir || status=1; test $$status = 0,revision_checks) ) & revision_checks=$$!; \
+		$(MAKE) --no-print-directory $(REVISION_CHECKS) check-ir || status=1; test $$status = 0,revision_checks) ) \
+		& revision_checks=$$!; \
 	$(call SIDE_END,revision_checks); $(call SIDE_END,signoff_top_eco); \
 	date -u +"revision sign-off end %F %T"; exit $$status
 
@@ -397,7 +397,8 @@ signoff:
 release:
 	@status=0; $(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) signoff-revision SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) handoff HANDOFF_TOP=$(REVISION_TOP) HANDOFF_SIGNOFF=build/signoff_top_eco/report.json || status=1; \
+	$(MAKE) handoff HANDOFF_TOP=$(REVISION_TOP) HANDOFF_TOP_DEF=$(REVISION_TOP)/final.def \
+		HANDOFF_SIGNOFF=build/signoff_top_eco/report.json || status=1; \
 	$(MAKE) pictures || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION

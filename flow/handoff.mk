@@ -156,7 +156,9 @@ $(HANDOFF_REPORTS)/project_%.txt: $(HANDOFF_REPORTS)/reference_%.sdc $(HANDOFF)/
 # are held to the hashes of its inputs. The report names each input as the sign-off
 # configuration gives it, under build/, and nothing is read there: the file checked against each
 # name is the one of this hand-off.
-HANDOFF_JUDGED := build/efa_top/final.def=$(HANDOFF_TOP)/final.def build/efa_part/abstract/efa_part.lef=$(HANDOFF)/efa_part.lef \
+# A metal revision's configuration names its own folder's DEF (HANDOFF_TOP_DEF).
+HANDOFF_TOP_DEF ?= build/efa_top/final.def
+HANDOFF_JUDGED := $(HANDOFF_TOP_DEF)=$(HANDOFF_TOP)/final.def build/efa_part/abstract/efa_part.lef=$(HANDOFF)/efa_part.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/efa_part/abstract/efa_part_$(corner).lib=$(HANDOFF)/efa_part_$(corner).lib)
 
 HANDOFF_SIGNOFF_TABLES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_TIMING)/$(mode)/$(HANDOFF_TAG_$(corner))/sta.tsv))
