@@ -30,3 +30,6 @@ straps_a,442bf96,efa_top,routed (slack clocks electrical),0.0226,0.0,0.0033,0,0,
 straps_drive8,working tree,efa_top,routed (slack clocks electrical),-0.0135,,0.0030,0,0,,"straps also over every cell of drive 8 and more: partition IR 1.976 mV; top setup fails at s_valid; with a setup repair at SS in the ECO +5.8 ps; not kept"
 release_4,3e641d0,efa_part,whole sign-off at the release bars,0.0193,0.0,0.0086,0,0,,"SIGNOFF PASS, 28 checks (lock not applicable in the clone); straps over every SRAM input driver"
 release_4,3e641d0,efa_top,whole sign-off at the release bars,0.0457,0.0,0.0031,0,0,3633,"SIGNOFF PASS, 29 checks with levels (lock not applicable in the clone); own checks pass; flat setup +11.5 ps, views against flat 8.3 ps; IR 1.25x VDD 0.376% VSS 0.524%; command IR 1x 1.616%, 2.001%; hand-off SDC within 0.1 ps; make release exit 0 in 125 min"
+release_5,1024eed,efa_part,whole sign-off at the release bars,0.0235,0.0,0.0102,0,0,,"SIGNOFF PASS, 29 checks with lock; 18 spare groups (306 cells), worst register 31.9 um from a spare flop; utilization 52.86%; own IR 1.25x VDD 0.309% VSS 0.340%"
+release_5,1024eed,efa_top,whole sign-off at the release bars,0.0393,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 30 checks with levels and lock; base layout with 17 spare groups (289 cells); core insertion 527.0 ps, array skew 55.4 ps; own IR 1.25x VDD 0.417% VSS 0.537%; hot spot 315,125 VSS 3.756 mV over its release 1.0 bar"
+release_5,1024eed,efa_top_eco,metal-only ECO and whole sign-off at the release bars,0.0394,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 31 checks with frozen; 15 spares, 47 edits, 33 nets rewired, 158 neighbours moved; check-metal-only PASS; make release exit 2 at the hand-off compare's input rule, mended in 05bb9a0 and passed on rerun (0.1 ps)"
