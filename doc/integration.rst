@@ -10,9 +10,10 @@ the register file, the table loader, the memory BIST and the TAP. The core clock
 Signal pins stand on the south and north edges on M7 and on the west edge on M6. Power
 comes from bumps over the whole outline onto the block's M9 straps.
 
-Release 1.2 (commit 1024eed) delivers metal revision 1 of the top on a base layout with spare
+Release 1.2 (commit 9ed691b) delivers metal revision 1 of the top on a base layout with spare
 cells. The base at both levels and the revision give ``SIGNOFF PASS`` at the release bars from a
-clean checkout, and the project's own checks pass (``runs/release_5.rst``). The revision has
+clean checkout, and the project's own checks pass (``runs/release_6.rst``; the figures are in
+``runs/release_5.rst``, the run of 1024eed, which this run repeats). The revision has
 the base's cells, places and base layers, so the outline, pins, clocking, power and scan below
 hold for both. Figures below are from release 1.1 (``runs/release_4.rst``) unless release 1.2
 or another commit is named; `Spare cells and metal revisions`_ gives what changed.

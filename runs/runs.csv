@@ -33,3 +33,6 @@ release_4,3e641d0,efa_top,whole sign-off at the release bars,0.0457,0.0,0.0031,0
 release_5,1024eed,efa_part,whole sign-off at the release bars,0.0235,0.0,0.0102,0,0,,"SIGNOFF PASS, 29 checks with lock; 18 spare groups (306 cells), worst register 31.9 um from a spare flop; utilization 52.86%; own IR 1.25x VDD 0.309% VSS 0.340%"
 release_5,1024eed,efa_top,whole sign-off at the release bars,0.0393,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 30 checks with levels and lock; base layout with 17 spare groups (289 cells); core insertion 527.0 ps, array skew 55.4 ps; own IR 1.25x VDD 0.417% VSS 0.537%; hot spot 315,125 VSS 3.756 mV over its release 1.0 bar"
 release_5,1024eed,efa_top_eco,metal-only ECO and whole sign-off at the release bars,0.0394,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 31 checks with frozen; 15 spares, 47 edits, 33 nets rewired, 158 neighbours moved; check-metal-only PASS; make release exit 2 at the hand-off compare's input rule, mended in 05bb9a0 and passed on rerun (0.1 ps)"
+release_6,9ed691b,efa_part,whole sign-off at the release bars,0.0235,0.0,0.0102,0,0,,"SIGNOFF PASS, 29 checks with lock; every sign-off figure and input hash as in release_5 (GDS equal without its date records)"
+release_6,9ed691b,efa_top,whole sign-off at the release bars,0.0393,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 30 checks with levels and lock; every sign-off figure as in release_5"
+release_6,9ed691b,efa_top_eco,metal-only ECO and whole sign-off at the release bars,0.0394,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 31 checks with frozen; check-metal-only PASS; hand-off within 0.1 ps of sign-off; make release exit 0 in 218 min"
