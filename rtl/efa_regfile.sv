@@ -54,6 +54,7 @@ module efa_regfile
   input  logic        core_reset,
   input  logic        batch_open,
   input  logic        sat_event,
+  input  logic        result_stall_event,
   input  logic        overflow_event,
   input  logic [31:0] batch_count,
   input  logic [31:0] j_count
@@ -81,7 +82,7 @@ module efa_regfile
   localparam logic [11:0] ADDR_J_COUNT = 12'h044;
   localparam logic [3:0] GRID_LAST = 4'(GRID_POINTS - 1);
 
-  localparam logic [31:0] ID_VALUE = 32'h0efa_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0efa_0200;
   localparam logic [31:0] PARAMS_VALUE = {16'h0, 8'(RESULT_DEPTH), 4'(N_PART), 4'(N_I)};
 
   typedef enum logic [1:0] {
@@ -109,6 +110,7 @@ module efa_regfile
   logic         sticky_sat;
   logic         sticky_overflow;
   logic         sticky_table_refused;
+  logic         sticky_result_stall;
   logic [3:0]   point_x;
   logic [3:0]   point_y;
   logic [3:0]   point_z;
@@ -186,6 +188,7 @@ module efa_regfile
       sticky_sat <= 1'b0;
       sticky_overflow <= 1'b0;
       sticky_table_refused <= 1'b0;
+      sticky_result_stall <= 1'b0;
     end else begin
       table_request <= 1'b0;
       bist_start <= 1'b0;
@@ -220,6 +223,8 @@ module efa_regfile
                   sticky_overflow <= 1'b0;
                 if (write_data[9])
                   sticky_table_refused <= 1'b0;
+                if (write_data[10])
+                  sticky_result_stall <= 1'b0;
               end
               ADDR_TABLE_POINT: begin
                 if (batch_open | bist_busy | ~point_in_range) begin
@@ -306,13 +311,15 @@ module efa_regfile
         sticky_sat <= 1'b1;
       if (overflow_event)
         sticky_overflow <= 1'b1;
+      if (result_stall_event)
+        sticky_result_stall <= 1'b1;
     end
   end
 
   // READ CHANNEL
-  assign status = {22'h0, sticky_table_refused, sticky_overflow, sticky_sat, sticky_bist_refused,
-                   |bist_fail_bits, sticky_bist_done, bist_busy | bist_start, table_valid,
-                   batch_open, core_reset};
+  assign status = {21'h0, sticky_result_stall, sticky_table_refused, sticky_overflow, sticky_sat,
+                   sticky_bist_refused, |bist_fail_bits, sticky_bist_done, bist_busy | bist_start,
+                   table_valid, batch_open, core_reset};
 
   always_comb begin
     read_response = OKAY;

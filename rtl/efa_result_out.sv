@@ -33,6 +33,7 @@ module efa_result_out
   input  logic                axi_phase,
   output logic                batch_done,
   output logic                sat_event,          // held until an AXI edge
+  output logic                stall_event,        // held until an AXI edge
   output logic [31:0]         batch_count
 );
 
@@ -213,6 +214,12 @@ module efa_result_out
       batch_done <= pop & out_last;
       sat_event <= (pop & out_data[RES_BITS-1]) | (sat_event & ~axi_phase);
     end
+  end
+
+  // No reset: m_valid is low through a core reset, so the event empties at the
+  // next AXI edge by itself, and a stall in the cycle before a reset is kept.
+  always_ff @(posedge clk) begin
+    stall_event <= (out_valid & ~m_ready) | (stall_event & ~axi_phase);
   end
 
   efa_event_counter u_batch_counter (

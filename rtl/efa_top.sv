@@ -128,6 +128,7 @@ module efa_top
   logic                bist_drain_start;
   logic                overflow_event;
   logic                sat_event;
+  logic                result_stall_event;
   logic                table_done;
   logic                bist_done;
   logic                bist_tap_refused;
@@ -244,6 +245,7 @@ module efa_top
     .core_reset          (~core_rst_n),
     .batch_open          (batch_open),
     .sat_event           (sat_event),
+    .result_stall_event  (result_stall_event),
     .overflow_event      (overflow_event),
     .batch_count         (batch_count),
     .j_count             (j_count)
@@ -302,6 +304,7 @@ module efa_top
     .axi_phase        (axi_phase),
     .batch_done       (batch_done),
     .sat_event        (sat_event),
+    .stall_event      (result_stall_event),
     .batch_count      (batch_count)
   );
 

@@ -22,7 +22,7 @@ package efa_tb_pkg;
   localparam logic [11:0] ADDR_BATCH_COUNT = 12'h040;
   localparam logic [11:0] ADDR_J_COUNT = 12'h044;
 
-  localparam logic [31:0] ID_VALUE = 32'h0EFA_0100;
+  localparam logic [31:0] ID_VALUE = 32'h0EFA_0200;
   localparam logic [31:0] IDCODE_VALUE = 32'h1EFA_7001;
 
   // STATUS BITS
@@ -36,6 +36,7 @@ package efa_tb_pkg;
   localparam int ST_SAT = 7;
   localparam int ST_OVERFLOW = 8;
   localparam int ST_TABLE_REFUSED = 9;
+  localparam int ST_RESULT_STALL = 10;
 
   // AXI RESPONSES
   localparam logic [1:0] OKAY = 2'b00;

@@ -25,6 +25,8 @@ module efa_tb_stream
   bit require_s_ready_low = 0;
   bit require_m_valid_low = 0;
   bit suspend_stability = 0;           // m_* may drop while a core reset acts
+  int stall_request = 0;               // m_ready low in the current cycle only
+  int stall_done = 0;
   int flush_request = 0;
   int flush_done = 0;
   int unsigned random_state = 32'h2545_F491;
@@ -56,7 +58,6 @@ module efa_tb_stream
     s_valid = 1'b0;
     s_data = '0;
     s_last = 1'b0;
-    m_ready = 1'b0;
   end
 
   // SOURCE
@@ -120,6 +121,12 @@ module efa_tb_stream
   end
 
   // SINK
+  // A stall requested by the test drops m_ready at once, mid-cycle, and the rising edge that ends
+  // the cycle restores it, so the block sees m_ready low in exactly that cycle.
+  logic ready_drawn = 1'b0;
+
+  assign m_ready = ready_drawn && stall_request == stall_done;
+
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
   logic [127:0] previous_data = '0;
@@ -166,7 +173,8 @@ module efa_tb_stream
     previous_ready <= m_ready;
     previous_data <= m_data;
     previous_last <= m_last;
-    m_ready <= enabled && !roll(stall_percent);
+    ready_drawn <= enabled && !roll(stall_percent);
+    stall_done <= stall_request;
   end
 
   // SOURCE PROTOCOL
