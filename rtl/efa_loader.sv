@@ -42,6 +42,7 @@ module efa_loader
   logic [WAIT_BITS-1:0] wait_count;
   logic [7:0]           word;
   logic [2:0]           bank;
+  logic                 write_done;
 
   assign busy = request | (state != LOADER_IDLE);
 
@@ -54,10 +55,8 @@ module efa_loader
       state <= LOADER_IDLE;
       wait_count <= '0;
       op_valid <= 1'b0;
-      done_event <= 1'b0;
     end else begin
       op_valid <= 1'b0;
-      done_event <= done_event & ~axi_phase;
       case (state)
         LOADER_IDLE: begin
           if (request & axi_phase)
@@ -72,7 +71,6 @@ module efa_loader
         end
         default: begin
           if (wait_count == '0) begin
-            done_event <= 1'b1;
             state <= LOADER_IDLE;
           end else begin
             wait_count <= wait_count - 1'b1;
@@ -80,6 +78,14 @@ module efa_loader
         end
       endcase
     end
+  end
+
+  // No reset: a write that ends before a core reset acts is still reported at
+  // the next AXI edge.
+  assign write_done = (state == LOADER_WAIT_WRITE) & (wait_count == '0) & rst_n;
+
+  always_ff @(posedge clk) begin
+    done_event <= write_done | (done_event & ~axi_phase);
   end
 
   always_ff @(posedge clk) begin

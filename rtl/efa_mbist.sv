@@ -95,13 +95,17 @@ module efa_mbist
   // A TAP start is taken at an axi_clk edge, as an AXI start is. A batch's
   // first beat is never taken at such an edge, so the two cannot meet.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       tap_pending <= 1'b0;
-      tap_refused_event <= 1'b0;
-    end else begin
+    else
       tap_pending <= (tap_pending | tap_start) & ~axi_phase;
-      tap_refused_event <= (tap_take & batch_open) | (tap_refused_event & ~axi_phase);
-    end
+  end
+
+  // No reset on the events: one raised before a core reset acts is still
+  // reported at the next AXI edge.
+  always_ff @(posedge clk) begin
+    tap_refused_event <= (tap_take & batch_open & rst_n) | (tap_refused_event & ~axi_phase);
+    done_event <= ((state == BIST_FINISH) & rst_n) | (done_event & ~axi_phase);
   end
 
   assign tap_take = (tap_pending | tap_start) & axi_phase;
@@ -161,12 +165,10 @@ module efa_mbist
       collected <= '0;
       op_valid <= 1'b0;
       drain_start <= 1'b0;
-      done_event <= 1'b0;
       fail_bits <= '0;
     end else begin
       op_valid <= 1'b0;
       drain_start <= 1'b0;
-      done_event <= done_event & ~axi_phase;
       case (state)
         BIST_IDLE: begin
           if (start)
@@ -222,7 +224,6 @@ module efa_mbist
           state <= BIST_FINISH;
         end
         default: begin
-          done_event <= 1'b1;
           state <= BIST_IDLE;
         end
       endcase

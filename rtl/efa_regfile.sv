@@ -269,12 +269,9 @@ module efa_regfile
           end
         end
         WRITE_TABLE: begin
-          // A core reset drops the point; TABLE_POINT and TABLE_XY stay.
-          if (core_reset) begin
-            axi_bvalid <= 1'b1;
-            axi_bresp <= SLVERR;
-            write_state <= WRITE_RESPOND;
-          end else if (table_done) begin
+          // A point written before a core reset acts is answered OKAY. A core
+          // reset drops a point that has not ended; TABLE_POINT and TABLE_XY stay.
+          if (table_done) begin
             axi_bvalid <= 1'b1;
             axi_bresp <= OKAY;
             write_state <= WRITE_RESPOND;
@@ -290,6 +287,10 @@ module efa_regfile
                 grid_z <= (grid_z != GRID_LAST) ? grid_z + 1'b1 : 4'd0;
               end
             end
+          end else if (core_reset) begin
+            axi_bvalid <= 1'b1;
+            axi_bresp <= SLVERR;
+            write_state <= WRITE_RESPOND;
           end
         end
         default: begin

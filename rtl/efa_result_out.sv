@@ -79,7 +79,7 @@ module efa_result_out
     $error("result buffer of %0d is shorter than the round trip of %0d", DEPTH, ROUND_TRIP);
   end
 
-  assign pop = out_valid & m_ready;
+  assign pop = m_valid & m_ready;
 
   // DRAIN ISSUE
   // A credit returned by this cycle's handshake is used at once.
@@ -201,25 +201,25 @@ module efa_result_out
     end
   end
 
-  assign m_valid = out_valid;
+  // The reset gates m_valid, because out_valid clears only at the edge after
+  // the reset falls.
+  assign m_valid = out_valid & rst_n;
   assign m_data = {out_data[RES_BITS-1], out_k, out_data[RES_BITS-2:0]};
   assign m_last = out_last;
 
   // STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       batch_done <= 1'b0;
-      sat_event <= 1'b0;
-    end else begin
+    else
       batch_done <= pop & out_last;
-      sat_event <= (pop & out_data[RES_BITS-1]) | (sat_event & ~axi_phase);
-    end
   end
 
-  // No reset: m_valid is low through a core reset, so the event empties at the
-  // next AXI edge by itself, and a stall in the cycle before a reset is kept.
+  // No reset: m_valid is low through a core reset, so the events empty at the
+  // next AXI edge by themselves, and an event in the cycle before a reset is kept.
   always_ff @(posedge clk) begin
-    stall_event <= (out_valid & ~m_ready) | (stall_event & ~axi_phase);
+    sat_event <= (pop & out_data[RES_BITS-1]) | (sat_event & ~axi_phase);
+    stall_event <= (m_valid & ~m_ready) | (stall_event & ~axi_phase);
   end
 
   efa_event_counter u_batch_counter (

@@ -91,7 +91,9 @@ module efa_stream_in
   // A batch's first beat is taken only at a core edge between AXI edges. A
   // table write or BIST start taken at an AXI edge then holds it back, which
   // puts the request first when both are offered for the same edge.
-  assign s_ready = s_ready_q & ~hold & ~((axi_in_reset | axi_phase) & (in_state == IN_IDLE));
+  // The reset gates s_ready, because s_ready_q clears only at the edge after
+  // the reset falls.
+  assign s_ready = s_ready_q & rst_n & ~hold & ~((axi_in_reset | axi_phase) & (in_state == IN_IDLE));
   assign accept = s_valid & s_ready;
   assign batch_open = in_state != IN_IDLE;
 
@@ -244,13 +246,16 @@ module efa_stream_in
 
   // STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overflow_event <= 1'b0;
+    if (!rst_n)
       j_taken <= 1'b0;
-    end else begin
-      overflow_event <= drop_beat | (overflow_event & ~axi_phase);
+    else
       j_taken <= j_accept;
-    end
+  end
+
+  // No reset: a beat taken before the reset acts is dropped at the edge where
+  // it acts, and its event waits for the next AXI edge through the reset.
+  always_ff @(posedge clk) begin
+    overflow_event <= drop_beat | (overflow_event & ~axi_phase);
   end
 
   efa_event_counter u_j_counter (

@@ -72,6 +72,8 @@ module efa_top
   logic                core_reset_sync_n;
   logic [1:0]          core_reset_delay;
   logic                core_rst_n;
+  logic                axi_release_sync;
+  logic [2:0]          axi_release_delay;
   logic                axi_reset_n;
 
   // REGISTER FILE
@@ -193,11 +195,25 @@ module efa_top
   end
 
   // After a joint reset the AXI domain stays in reset until axi_clk runs at
-  // half rate again. The hold is a core register, so the synchronizer still
-  // releases the domain on an axi_clk edge.
+  // half rate again. The hold reaches the synchronizer three clk edges after
+  // the joint reset begins, so the release of axi_rst_n is delayed by five
+  // edges, which leaves one edge for each synchronizer. A joint reset that
+  // ends within the hold's latency is then seen before the AXI domain leaves
+  // reset. The hold and the delay are core registers, so the synchronizer
+  // still releases the domain on an axi_clk edge.
+  efa_sync u_axi_release_sync (
+    .clk (clk),
+    .d   (axi_rst_n),
+    .q   (axi_release_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    axi_release_delay <= {axi_release_delay[1:0], axi_release_sync};
+  end
+
   efa_sync u_axi_reset_sync (
     .clk (axi_clk),
-    .d   (axi_rst_n & ~axi_reset_hold),
+    .d   (axi_rst_n & axi_release_delay[2] & ~axi_reset_hold),
     .q   (axi_reset_n)
   );
 
@@ -252,8 +268,9 @@ module efa_top
   );
 
   // OWNERSHIP
-  // A request taken by the register file stops the input stream at once.
-  assign hold = core_request | loader_busy | bist_busy;
+  // A request taken by the register file stops the input stream at once. Once
+  // a batch is open the register file refuses the request, so it holds nothing.
+  assign hold = (core_request & ~batch_open) | loader_busy | bist_busy;
 
   // INPUT STREAM
   efa_stream_in u_stream_in (
