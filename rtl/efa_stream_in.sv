@@ -141,24 +141,28 @@ module efa_stream_in
     end
   end
 
+  // The data registers load s_data whenever their entry will not hold a beat,
+  // so that s_valid, which arrives late, drives only the valid flags. An entry
+  // that stays empty keeps data that nothing reads.
   always_ff @(posedge clk) begin
     if (head_from_skid) begin
       head_data <= skid_data;
       head_last <= skid_last;
-    end else if (head_from_input) begin
+    end else if (~head_valid | pop) begin
       head_data <= s_data;
       head_last <= s_last;
     end
-    if (skid_load) begin
+    if (~skid_valid | pop) begin
       skid_data <= s_data;
       skid_last <= s_last;
     end
   end
 
   // BATCH CONFIGURATION
-  // Copied when the first i-beat is taken, which can be before the start issues.
+  // Copied at every edge without a batch, so the copy is the one of the edge
+  // that takes the first i-beat, which can be before the start issues.
   always_ff @(posedge clk) begin
-    if (accept & (in_state == IN_IDLE)) begin
+    if (in_state == IN_IDLE) begin
       batch_eps2 <= eps2;
       batch_scale <= scale;
     end
