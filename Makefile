@@ -213,7 +213,7 @@ endif
 # METAL-ONLY ECO
 # A change list (lines of 'connect INSTANCE PIN NET') is applied to a level's routed database
 # by metal alone, and the result goes to build/LEVEL_eco with the level's file names and views:
-#   make metal-eco LEVEL=efa_top ECO_CHANGES=eco/rev1_top.changes
+#   make metal-eco LEVEL=efa_top ECO_CHANGES=eco/NAME.changes
 # The base is taken as it stands (make LEVEL=... finish brings it up to date). The top merges the
 # partition's GDS named by ECO_PARTITION_GDS, which a partition ECO's folder can replace.
 ECO_CHANGES ?=
@@ -264,58 +264,17 @@ check-metal-only-bad:
 		--out-gds $(ECO_BUILD)/bad/final.gds --out-def $(ECO_BUILD)/bad/final.def
 	$(MAKE) --no-print-directory check-metal-only ECO_BUILD=$(ECO_BUILD)/bad
 
-# METAL REVISION 1
-# The revision's RTL and benches are the frozen ones with the patches in eco/, applied to a copy
-# (eco/eco.mk). The copy's synthesis is the reference for equivalence. Its layout is the base's,
-# with the top's spares connected by the metal-only ECO stage from REVISION_CHANGES.
-include eco/eco.mk
-REVISION_CHANGES := eco/rev1_top.changes
-REVISION_SYNTH := build/efa_top_rev1
-REVISION_TOP := build/efa_top_eco
-# The project's checks of the revised top: its own folders and the patched benches. Its IR check
-# simulates the workload on the revised netlist again, into the activity folder.
-REVISION_CHECKS := TOP_DB=$(REVISION_TOP)/final.odb TOP_NETLIST=$(REVISION_TOP)/final.v \
-	TOP_SPEF=$(REVISION_TOP)/final.spef CHECKS_DIR=build/checks_rev1 NETSIM=build/netsim_rev1 BENCH_ROOT=$(ECO_SRC)/
-
-.PHONY: revision revision-synth signoff-revision check-spares-revision
-revision:
-	$(MAKE) --no-print-directory LEVEL=efa_top metal-eco ECO_CHANGES=$(REVISION_CHANGES)
-
-revision-synth: $(ECO_SRC)/.applied
-	$(MAKE) --no-print-directory LEVEL=efa_top BUILD=$(REVISION_SYNTH) DESIGN=$(ECO_SRC)/designs/efa_top.json synth
-
-check-spares-revision:
-	LEVEL=efa_top DATABASE=$(REVISION_TOP)/final.odb PLACED=build/efa_top/spares.tsv USED=$(REVISION_CHANGES) \
-		$(SPARE_CHECK)
-
-# The base must have been signed off (make signoff): the revision takes its databases and its
-# partition report. Its checks run beside its sign-off run.
-signoff-revision:
-	@mkdir -p $(SIGNOFF_LOGS); status=0; date -u +"revision sign-off start %F %T"; \
-	$(MAKE) --no-print-directory revision || status=1; \
-	$(MAKE) --no-print-directory revision-synth || status=1; \
-	( $(call SIDE,signoff run -j 8 $(SIGNOFF_FLAGS) signoff/efa_top_eco.toml --out build/signoff_top_eco,signoff_top_eco) ) & signoff_top_eco=$$!; \
-	( $(call SIDE,status=0; for check in check-metal-only check-spares-revision; do \
-		$(MAKE) --no-print-directory LEVEL=efa_top $$check || status=1; done; \
-		for check in check-flat-timing check-clock-arrival check-utilization scan-shift-efa_top reset-x-efa_top \
-		bist-tap-netlist; do $(MAKE) --no-print-directory $(REVISION_CHECKS) $$check || status=1; done; \
-		$(MAKE) --no-print-directory $(REVISION_CHECKS) check-ir || status=1; test $$status = 0,revision_checks) ) \
-		& revision_checks=$$!; \
-	$(call SIDE_END,revision_checks); $(call SIDE_END,signoff_top_eco); \
-	date -u +"revision sign-off end %F %T"; exit $$status
-
 # LAYOUT PICTURES
 # Drawn by KLayout from each level's merged GDS: partitions, SRAMs, logic, the spine, the pins
-# and the spare groups. The top is the metal revision's. The SRAM is an empty cell in the GDS,
-# so its outline comes from its LEF.
+# and the spare groups. The SRAM is an empty cell in the GDS, so its outline comes from its LEF.
 LAYOUT_VIEW = $(PYTHON_EXE) scripts/layout_view.py --sram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 .PHONY: pictures
 pictures: doc/efa_top_layout.png doc/efa_part_layout.png
 
-doc/efa_top_layout.png: $(REVISION_TOP)/final.gds scripts/layout_view.py
-	$(LAYOUT_VIEW) --gds $(REVISION_TOP)/final.gds --def $(REVISION_TOP)/final.def --top efa_top --out $@ \
-		--spares build/efa_top/spares.tsv --partition-spares build/efa_part/spares.tsv --used $(REVISION_CHANGES)
+doc/efa_top_layout.png: build/efa_top/final.gds scripts/layout_view.py
+	$(LAYOUT_VIEW) --gds build/efa_top/final.gds --def build/efa_top/final.def --top efa_top --out $@ \
+		--spares build/efa_top/spares.tsv --partition-spares build/efa_part/spares.tsv
 
 doc/efa_part_layout.png: build/efa_part/final.gds scripts/layout_view.py
 	$(LAYOUT_VIEW) --gds build/efa_part/final.gds --def build/efa_part/final.def --top efa_part --out $@ \
@@ -390,15 +349,12 @@ signoff:
 	date -u +"signoff end %F %T"; exit $$status
 
 # RELEASE
-# The base's sign-off runs at the release bars (every check, nothing open, the top's bench
-# alone), then the metal revision's, and the hand-off views and layout pictures of the revised
-# top.
+# The sign-off at the release bars (every check, nothing open, the top's bench alone), then the
+# hand-off views and the layout pictures.
 .PHONY: release
 release:
 	@status=0; $(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) signoff-revision SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) handoff HANDOFF_TOP=$(REVISION_TOP) HANDOFF_TOP_DEF=$(REVISION_TOP)/final.def \
-		HANDOFF_SIGNOFF=build/signoff_top_eco/report.json || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) pictures || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -1,3 +1,4 @@
+# Metal revision 1 of design 0x0EFA01, included by the Makefile of commit 9ed691b.
 # PATCHED SOURCES
 # The frozen RTL and testbench stay as they are. They are copied to ECO_SRC, every patch in
 # eco/ is applied to the copy in name order, and the copy's design file is pointed at the

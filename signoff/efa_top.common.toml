@@ -72,7 +72,7 @@ reason = "scan flops replace the flops after the floorplan and are chained after
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
-reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer"
+reason = "asynchronous reset inputs: rst_n enters the core reset synchronizer, the gate of both pins (the joint reset) a synchronizer of its own, and axi_rst_n a synchronizer that delays its release, all on clk. The AXI reset synchronizer on axi_clk takes axi_rst_n gated with that delayed release and the joint reset's hold"
 
 [[crossing]]
 scheme = "reset"

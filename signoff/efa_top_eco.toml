@@ -1,6 +1,7 @@
-# Metal revision 1 of the top: the base layout with its spare cells connected by the metal-only
-# ECO. The RTL and bench are the base's with the patches in eco/, applied to a copy in
-# build/eco_src, and the reference for equivalence is that copy's synthesis.
+# Metal revision 1 of design 0x0EFA01, which runs at commit 9ed691b (make signoff-revision there).
+# Design 0x0EFA02 holds the revision's change in its RTL. The layout was the base's with its spare
+# cells connected by the metal-only ECO, and the RTL and bench the base's with the patches in eco/,
+# applied to a copy in build/eco_src, whose synthesis was the reference for equivalence.
 include = ["signoff/efa_top.limits.toml", "signoff/efa_top.power.toml", "signoff/efa_top.common.toml"]
 design = "build/eco_src/designs/efa_top.json"
 
