@@ -1470,6 +1470,170 @@ module efa_tb;
     read_case("random", random_batches);
     joint_reset_orders(smallest_batch(random_batches));
     check_counters("after the joint resets");
+    short_joint_resets();
+  endtask
+
+  // Register file after an AXI reset, with the core reset as it ends.
+  function automatic void model_after_joint_reset();
+    model_eps2 = 0;
+    model_scale = 0;
+    model_point = 0;
+    model_xy = 0;
+    model_table_valid = 0;
+    model_bist_done = 0;
+    model_bist_fail = 0;
+    model_bist_refused = 0;
+    model_sat = 0;
+    model_overflow = 0;
+    model_table_refused = 0;
+    model_batches = 0;
+    model_j = 0;
+    status_ignore[9:0] = '0;
+  endfunction
+
+  // Both resets released together after 20 cycles, to recover from a hung transfer.
+  task automatic joint_reset_recover();
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    phase_hold_allowed = 1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(10);
+    phase_hold_allowed = 0;
+    model_after_joint_reset();
+  endtask
+
+  // AXI reset of 20 cycles with the block idle, and a core reset of 20 cycles that begins 1 or 2
+  // cycles before the AXI reset ends, so that both act together for that long. axi_rst_n rises in
+  // either phase of axi_clk, with an ID read and an EPS2 write waiting for the first axi_clk edge
+  // after it. With early requests, a TABLE_POINT read and a SCALE write follow while the first ones
+  // are outstanding. Every transfer taken must be answered, the reads must return the values after
+  // an AXI reset, and the writes must take effect.
+  task automatic short_joint_resets();
+    int read_id;
+    int read_point;
+    int write_eps2;
+    int write_scale;
+    int released;
+    int missing;
+    logic [31:0] eps2;
+    logic [5:0] scale;
+    string where;
+    string length;
+    string host;
+    string taken;
+    for (int early = 0; early < 2; early++) begin
+      for (int overlap = 1; overlap <= 2; overlap++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          length = "1 cycle";
+          if (overlap == 2) begin
+            length = "2 cycles";
+          end
+          host = "one request at a time";
+          if (early != 0) begin
+            host = "next requests offered early";
+          end
+          where = $sformatf("joint reset of %s, axi_rst_n released with axi_phase %0d, %s", length, phase, host);
+          eps2 = 32'h5A5A_0000 + 32'(16 * early + 4 * overlap + phase);
+          scale = 6'(16 * early + 4 * overlap + phase);
+          u_axi.write(ADDR_TABLE_POINT, point_register(5), OKAY);
+          u_axi.early_read = early[0];
+          u_axi.early_offer = early[0];
+
+          // AXI reset alone, requests offered while it acts
+          do begin
+            @(negedge clk);
+          end while (axi_phase !== phase[0]);
+          axi_rst_n = 1'b0;
+          u_axi.suspend_stability = 1;
+          wait_cycles(8);
+          u_axi.require_idle = 1;
+          read_id = u_axi.post_read(ADDR_ID);
+          write_eps2 = u_axi.post_write(ADDR_EPS2, eps2, OKAY);
+          if (early != 0) begin
+            read_point = u_axi.post_read(ADDR_TABLE_POINT);
+            write_scale = u_axi.post_write(ADDR_SCALE, {26'h0, scale}, OKAY);
+          end
+          wait_cycles(12 - overlap);
+
+          // core reset from overlap cycles before the AXI reset ends
+          rst_n = 1'b0;
+          phase_hold_allowed = 1;
+          wait_cycles(overlap);
+          if (axi_phase !== phase[0]) begin
+            fail($sformatf("bench: %s: axi_phase %b at the release", where, axi_phase));
+          end
+          axi_rst_n = 1'b1;
+          u_axi.require_idle = 0;
+          released = int'(cycle);
+          wait_cycles(20 - overlap);
+          rst_n = 1'b1;
+          while ((u_axi.reads_done != u_axi.read_tickets || u_axi.writes_done != u_axi.write_tickets) &&
+                 int'(cycle) < released + 100) begin
+            @(negedge clk);
+          end
+          phase_hold_allowed = 0;
+          u_axi.suspend_stability = 0;
+
+          // every transfer answered
+          missing = 0;
+          for (int ticket = read_id; ticket < u_axi.read_tickets; ticket++) begin
+            if (ticket >= u_axi.reads_done) begin
+              missing++;
+              taken = "never taken";
+              if (u_axi.read_accept_cycle.exists(ticket)) begin
+                taken = $sformatf("taken at cycle %0d", u_axi.read_accept_cycle[ticket]);
+              end
+              fail($sformatf("%s: read %0d (axi_rst_n rose at cycle %0d) %s, no response after %0d cycles", where,
+                             ticket - read_id, released, taken, int'(cycle) - released));
+            end
+          end
+          for (int ticket = write_eps2; ticket < u_axi.write_tickets; ticket++) begin
+            if (ticket >= u_axi.writes_done) begin
+              missing++;
+              taken = "never taken on both channels";
+              if (u_axi.write_accept_cycle.exists(ticket)) begin
+                taken = $sformatf("taken at cycle %0d", u_axi.write_accept_cycle[ticket]);
+              end
+              fail($sformatf("%s: write %0d (axi_rst_n rose at cycle %0d) %s, no response after %0d cycles", where,
+                             ticket - write_eps2, released, taken, int'(cycle) - released));
+            end
+          end
+          if (missing != 0) begin
+            u_axi.abandon();
+            u_axi.early_read = 0;
+            u_axi.early_offer = 0;
+            joint_reset_recover();
+            continue;
+          end
+
+          // read values and writes in effect
+          if (u_axi.read_data[read_id] !== ID_VALUE || u_axi.read_response[read_id] !== OKAY) begin
+            fail($sformatf("%s: ID read %h response %0d", where, u_axi.read_data[read_id],
+                           u_axi.read_response[read_id]));
+          end
+          if (early != 0 && ((u_axi.read_data[read_point] & 32'h000F_0F0F) !== 32'h0 ||
+                        u_axi.read_response[read_point] !== OKAY)) begin
+            fail($sformatf("%s: TABLE_POINT read %h response %0d, expected 0 after the AXI reset", where,
+                           u_axi.read_data[read_point], u_axi.read_response[read_point]));
+          end
+          u_axi.early_read = 0;
+          u_axi.early_offer = 0;
+          wait_cycles(10);
+          model_after_joint_reset();
+          u_axi.check_read(ADDR_EPS2, eps2);
+          model_eps2 = eps2;
+          if (early != 0) begin
+            u_axi.check_read(ADDR_SCALE, {26'h0, scale}, 32'h3F);
+            model_scale = scale;
+          end
+          check_status_idle(where);
+        end
+      end
+    end
+    check_counters("after the short joint resets");
   endtask
 
   // Both resets asserted together for the 16 cycles required and released in every order, up to

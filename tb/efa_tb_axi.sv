@@ -50,6 +50,7 @@ module efa_tb_axi
   int write_skew_percent = 0;          // chance that AW and W of a write are offered apart
   int bready_low_max = 0;              // bready held low for up to this many edges of each response
   bit early_offer = 0;                 // offer the next write while the response is pending
+  bit early_read = 0;                  // offer the next read while the response is pending
   int unsigned random_state = 32'h1F12_3BB5;
 
   // REQUESTS AND RESPONSES
@@ -69,9 +70,14 @@ module efa_tb_axi
   write_t write_active;
   write_t write_next;
   read_t read_active;
+  read_t read_next;
   bit write_busy = 0;
   bit next_busy = 0;                   // next write offered, its channels not yet the active ones
   bit read_busy = 0;
+  bit next_read_busy = 0;              // next read offered, its response not yet due
+  bit ar_taken = 0;
+  bit next_ar_taken = 0;
+  bit skip_request_check = 0;
   bit aw_taken = 0;
   bit w_taken = 0;
   bit aw_shown = 0;
@@ -157,6 +163,27 @@ module efa_tb_axi
     if ((data & mask) !== (expect_data & mask)) begin
       fail($sformatf("read 0x%03h: data %h, expected %h under mask %h", addr, data, expect_data, mask));
     end
+  endtask
+
+  // Drops every request and response in progress, so that a test can go on after a transfer
+  // that was never answered.
+  task automatic abandon();
+    write_queue.delete();
+    read_queue.delete();
+    write_busy = 0;
+    next_busy = 0;
+    read_busy = 0;
+    next_read_busy = 0;
+    aw_taken = 0;
+    w_taken = 0;
+    ar_taken = 0;
+    next_ar_taken = 0;
+    writes_done = write_tickets;
+    reads_done = read_tickets;
+    skip_request_check = 1;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
   endtask
 
   // HOST
@@ -288,12 +315,9 @@ module efa_tb_axi
       end
 
       // read channel
-      if (arvalid && arready) begin
-        arvalid <= 1'b0;
-        read_accept_cycle[read_active.ticket] = int'(cycle);
-      end
+      // A read offered early must not be taken before the response of the one ahead of it.
       if (rvalid && rready) begin
-        if (!read_busy || arvalid) begin
+        if (!read_busy || !ar_taken) begin
           fail("read response without a read taken on AR");
         end else begin
           read_response[read_active.ticket] = rresp;
@@ -301,12 +325,38 @@ module efa_tb_axi
           read_busy = 0;
           reads_done++;
         end
+        if (next_read_busy) begin
+          read_active = read_next;
+          read_busy = 1;
+          next_read_busy = 0;
+          ar_taken = next_ar_taken;
+        end
+      end
+      if (arvalid && arready) begin
+        arvalid <= 1'b0;
+        if (next_read_busy) begin
+          fail($sformatf("AR of the read of 0x%03h taken while the previous read's response is pending",
+                         read_next.addr));
+          read_accept_cycle[read_next.ticket] = int'(cycle);
+          next_ar_taken = 1;
+        end else begin
+          read_accept_cycle[read_active.ticket] = int'(cycle);
+          ar_taken = 1;
+        end
       end
       if (!read_busy && read_queue.size() > 0 && !hold) begin
         read_active = read_queue.pop_front();
         read_busy = 1;
+        ar_taken = 0;
         arvalid <= 1'b1;
         araddr <= read_active.addr;
+      end
+      if (early_read && read_busy && ar_taken && !next_read_busy && read_queue.size() > 0 && !hold) begin
+        read_next = read_queue.pop_front();
+        next_read_busy = 1;
+        next_ar_taken = 0;
+        arvalid <= 1'b1;
+        araddr <= read_next.addr;
       end
 
       // bready low before each response and for a random number of edges after it rises
@@ -334,11 +384,13 @@ module efa_tb_axi
 
   always @(posedge clk) begin
     if (enabled && axi_phase) begin
-      if ((previous_pending[0] && (!awvalid || awaddr !== previous_request[11:0])) ||
-          (previous_pending[1] && (!wvalid || {wstrb, wdata} !== previous_request[47:12])) ||
-          (previous_request[60] && (!arvalid || araddr !== previous_request[59:48]))) begin
+      if (!skip_request_check &&
+          ((previous_pending[0] && (!awvalid || awaddr !== previous_request[11:0])) ||
+           (previous_pending[1] && (!wvalid || {wstrb, wdata} !== previous_request[47:12])) ||
+           (previous_request[60] && (!arvalid || araddr !== previous_request[59:48])))) begin
         fail("bench host changed a request before it was taken");
       end
+      skip_request_check = 0;
       previous_pending <= {wvalid && !wready, awvalid && !awready};
       previous_request <= {arvalid && !arready, araddr, wstrb, wdata, awaddr};
     end
