@@ -1894,6 +1894,115 @@ module efa_tb;
     check_counters("after the batches");
     bist_and_first_beat(after, first_run);
     tap_start_against_first_beat(batches);
+    refused_writes_in_j_packet();
+  endtask
+
+  // Refused TABLE_Z writes, alone and back to back, and BIST_CTRL writes with bit 0 set and clear,
+  // in a j-packet of 100 beats offered with s_valid held high: every j-beat must still be taken N_I
+  // cycles after the one before. The packet carries a batch's own j-particles among copies of zero
+  // mass, which add exactly zero, so the batch's results stand.
+  task automatic refused_writes_in_j_packet();
+    efa_batch cases[$];
+    efa_batch source;
+    efa_batch batch;
+    int start;
+    int seen;
+    int beat_cycles[$];
+    int spacing;
+    int wrong;
+    bit packet_open;
+    read_case("reset", cases);
+    source = null;
+    foreach (cases[b]) begin
+      if (source == null && cases[b].n_i == N_I && cases[b].n_j <= 4) begin
+        source = cases[b];
+      end
+    end
+    if (source == null) begin
+      fail("bench: the reset case has no batch of N_I i-particles and at most 4 j-particles");
+      return;
+    end
+    batch = new;
+    batch.source = "refused writes";
+    batch.number = 0;
+    batch.eps2 = source.eps2;
+    batch.scale = source.scale;
+    batch.n_i = source.n_i;
+    batch.n_j = 100;
+    batch.i_beats = source.i_beats;
+    for (int n = 0; n < batch.n_j; n++) begin
+      if (n % 33 == 0 && n / 33 < source.n_j) begin
+        batch.j_beats.push_back(source.j_beats[n / 33]);
+      end else begin
+        batch.j_beats.push_back({32'h0, source.j_beats[n % source.n_j][95:0]});
+      end
+    end
+    batch.results = source.results;
+    load_needed('{batch});
+    clear_sticky(32'h3D0);
+
+    set_config(batch.eps2, batch.scale);
+    u_stream.gap_percent = 0;
+    u_stream.stall_percent = 0;
+    start = u_stream.j_taken;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    count_batch(batch, 1);
+    fork
+      begin
+        seen = start;
+        while (seen < start + batch.n_j) begin
+          @(negedge clk);
+          if (u_stream.j_taken != seen) begin
+            beat_cycles.push_back(u_stream.last_j_cycle);
+            seen = u_stream.j_taken;
+          end
+        end
+      end
+      begin
+        wait_j_taken(start + 11, 2000);
+        u_axi.write(ADDR_TABLE_Z, 32'h0000_1357, SLVERR);
+        repeat (3) begin
+          void'(u_axi.post_write(ADDR_TABLE_Z, 32'h0000_2468, SLVERR));
+        end
+        u_axi.wait_writes();
+        u_axi.write(ADDR_BIST_CTRL, 32'h1, SLVERR);
+        u_axi.write(ADDR_BIST_CTRL, 32'h0, OKAY);
+        void'(u_axi.post_write(ADDR_BIST_CTRL, 32'h0, OKAY));
+        void'(u_axi.post_write(ADDR_BIST_CTRL, 32'h1, SLVERR));
+        void'(u_axi.post_write(ADDR_TABLE_Z, 32'h0000_0001, SLVERR));
+        u_axi.wait_writes();
+        packet_open = u_stream.j_in_packet != 0;
+      end
+    join
+    model_table_refused = 1;
+    model_bist_refused = 1;
+    if (!packet_open) begin
+      fail("bench: the j-packet ended before the refused writes were answered");
+    end
+    wait_until_drained("batch with refused writes in its j-packet", 20000);
+
+    wrong = 0;
+    for (int n = 1; n < beat_cycles.size(); n++) begin
+      spacing = beat_cycles[n] - beat_cycles[n - 1];
+      if (spacing != N_I) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("j-beat %0d of %0d taken %0d cycles after the one before, not N_I = %0d, with s_valid held high and refused writes in the packet",
+                         n, batch.n_j, spacing, N_I));
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%0d j-beats in all taken off the pace of one every N_I cycles", wrong));
+    end
+    $display("j-packet of %0d beats with 9 refused or idle writes to TABLE_Z and BIST_CTRL: %0d beats off the pace",
+             batch.n_j, wrong);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
+    check_status_idle("after the batch with refused writes");
+    check_counters("after the batch with refused writes");
+    clear_sticky(32'h3D0);
   endtask
 
   // BIST_CTRL write and a batch's first i-beat offered for the same edge: the write wins, BIST
