@@ -1206,6 +1206,256 @@ module efa_tb;
     check_counters("after the batch");
     test_reset_core_short(batches, stop_point, idle_latency);
     test_reset_bist(stop_point, idle_latency);
+    core_reset_edges();
+  endtask
+
+  // TRANSFERS AT THE EDGES OF A CORE RESET
+  // e1 is the first clk edge that samples rst_n low. The core's own reset falls at e1 + 2 and acts
+  // from e1 + 3, so a beat may be taken at e1 to e1 + 2, and its sat or overflow must be kept. From
+  // the cycle that ends at e1 + 3, while rst_n is low, s_ready and m_valid must be low. Phase 1
+  // puts e1 on an axi_clk edge, phase 0 between two.
+
+  function automatic string e1_place(logic phase);
+    if (phase) begin
+      return "on an axi_clk edge";
+    end
+    return "between axi_clk edges";
+  endfunction
+
+  // Returns at the falling edge before e1 - 1.
+  task automatic wait_before_e1(input logic phase);
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== ~phase);
+  endtask
+
+  // A result beat with sat set waits with m_ready low; rst_n falls for 8 cycles, and m_ready is high
+  // only in the cycle that ends at e1 + edge_number.
+  task automatic result_at_reset_edge(input efa_batch batch, input int edge_number, input logic phase);
+    string where;
+    int deadline;
+    int taken_before;
+    int taken_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    where = $sformatf("result beat with m_ready high only at e1 + %0d, e1 %s", edge_number, e1_place(phase));
+    set_config(batch.eps2, batch.scale);
+    u_stream.stall_percent = 100;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    deadline = int'(cycle) + 2000;
+    while (m_valid !== 1'b1 && int'(cycle) < deadline) begin
+      @(negedge clk);
+    end
+    if (m_valid !== 1'b1) begin
+      fail({where, ": no result offered"});
+    end
+    wait_before_e1(phase);
+    taken_before = u_stream.results_taken;
+    taken_at = -1;
+    for (int step = -1; step < 8; step++) begin
+      if (step == 0) begin
+        rst_n = 1'b0;
+        u_stream.suspend_stability = 1;
+      end
+      if (step == 3) begin
+        u_stream.require_s_ready_low = 1;
+        u_stream.require_m_valid_low = 1;
+      end
+      if (step == 5) begin
+        u_stream.flush_request++;
+      end
+      u_stream.stall_percent = (step == edge_number - 1) ? 0 : 100;
+      @(negedge clk);
+      if (taken_at < 0 && u_stream.results_taken != taken_before) begin
+        taken_at = step;
+      end
+    end
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    u_stream.require_m_valid_low = 0;
+    u_stream.stall_percent = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    if (edge_number <= 2 && taken_at != edge_number) begin
+      fail($sformatf("%s: the beat was not taken", where));
+    end
+    if (edge_number > 2 && taken_at >= 0) begin
+      fail($sformatf("%s: the beat was taken at e1 + %0d, after the core's reset fell at e1 + 2", where, taken_at));
+    end
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_SAT] !== (edge_number <= 2)) begin
+      fail($sformatf("%s: STATUS %b response %0d after the reset, sat expected %0d", where, data[10:0], resp,
+                     edge_number <= 2));
+    end
+    clear_sticky(32'h7D0);
+  endtask
+
+  // Sixteen i-beats taken, then the seventeenth, the last of the packet, held back and offered from
+  // e1 + edge_number; rst_n falls for 8 cycles.
+  task automatic beat_at_reset_edge(input efa_batch batch, input int edge_number, input logic phase);
+    string where;
+    int deadline;
+    int taken_before;
+    int taken_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    where = $sformatf("i-beat %0d offered from e1 + %0d, e1 %s", N_PARTICLE + 1, edge_number, e1_place(phase));
+    u_stream.stall_percent = 0;
+    u_stream.hold = 0;
+    taken_before = u_stream.i_taken;
+    for (int n = 0; n < N_PARTICLE; n++) begin
+      u_stream.source_queue.push_back('{data: batch.i_beats[n], last: 1'b0, is_j: 1'b0, first: (n == 0)});
+    end
+    deadline = int'(cycle) + 2000;
+    while (u_stream.i_taken < taken_before + N_PARTICLE && int'(cycle) < deadline) begin
+      @(negedge clk);
+    end
+    if (u_stream.i_taken < taken_before + N_PARTICLE) begin
+      fail({where, ": the first i-beats were not taken"});
+    end
+    u_stream.hold = 1;
+    u_stream.source_queue.push_back('{data: batch.i_beats[N_PARTICLE], last: 1'b1, is_j: 1'b0, first: 1'b0});
+    wait_before_e1(phase);
+    taken_before = u_stream.i_taken;
+    taken_at = -1;
+    for (int step = -1; step < 8; step++) begin
+      if (step == 0) begin
+        rst_n = 1'b0;
+        u_stream.suspend_stability = 1;
+      end
+      if (step == 3) begin
+        u_stream.require_s_ready_low = 1;
+        u_stream.require_m_valid_low = 1;
+      end
+      if (step == 5) begin
+        u_stream.flush_request++;
+      end
+      if (step == edge_number - 1) begin
+        u_stream.hold = 0;
+      end
+      @(negedge clk);
+      if (taken_at < 0 && u_stream.i_taken != taken_before) begin
+        taken_at = step;
+      end
+    end
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    u_stream.require_m_valid_low = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    if (edge_number <= 2 && taken_at != edge_number) begin
+      fail($sformatf("%s: the beat was not taken", where));
+    end
+    if (edge_number > 2 && taken_at >= 0) begin
+      fail($sformatf("%s: the beat was taken at e1 + %0d, after the core's reset fell at e1 + 2", where, taken_at));
+    end
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_OVERFLOW] !== (edge_number <= 2)) begin
+      fail($sformatf("%s: STATUS %b response %0d after the reset, overflow expected %0d", where, data[10:0], resp,
+                     edge_number <= 2));
+    end
+    clear_sticky(32'h7D0);
+  endtask
+
+  // BIST start by AXI with the stream idle; returns the edge of the start's write response.
+  task automatic start_bist_idle(output int answered);
+    int ticket;
+    ticket = u_axi.post_write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    u_axi.wait_writes();
+    answered = u_axi.write_done_cycle[ticket];
+  endtask
+
+  // A BIST run that ends at e1 + 1 or e1 + 2, before the core's reset acts, must set bist_done. The
+  // end is seen at the ports only as s_ready rising again, and with the stream idle s_ready is low in
+  // every cycle that ends on an axi_clk edge, so a first run gives the end only to within two edges:
+  // the last edge before the first cycle with s_ready high, or the one before that. A run's length is
+  // the same every time, so the second run puts e1 three edges before that first cycle, which places
+  // the end at e1 + 1 or e1 + 2.
+  task automatic bist_end_at_reset_edge();
+    int answered;
+    int ready_edge;
+    int offset;
+    int e1;
+    logic e1_phase;
+    logic [31:0] data;
+    logic [1:0] resp;
+    clear_sticky(32'h3D0);
+    start_bist_idle(answered);
+    do begin
+      @(posedge clk);
+    end while (!(s_ready === 1'b1 && int'(cycle) > answered + 100) && int'(cycle) < answered + 20000);
+    ready_edge = int'(cycle);
+    model_bist_done = 1;
+    model_bist_fail = 0;
+    model_table_valid = 0;
+    if (s_ready !== 1'b1) begin
+      fail("BIST started with the stream idle did not end in 20000 cycles");
+      return;
+    end
+    offset = ready_edge - answered;
+    wait_cycles(2);
+    check_status_idle("after BIST with the stream idle");
+    clear_sticky(32'h3D0);
+
+    // same run, cut by a core reset as it ends
+    start_bist_idle(answered);
+    e1 = answered + offset - 3;
+    while (int'(cycle) < e1 - 1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    e1_phase = axi_phase;
+    u_stream.suspend_stability = 1;
+    wait_cycles(3);
+    u_stream.require_s_ready_low = 1;
+    wait_cycles(5);
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_BIST_BUSY] !== 1'b0 || data[ST_BIST_DONE] !== 1'b1) begin
+      fail($sformatf("BIST run ending at e1 + 1 or e1 + 2 (e1 %s, at cycle %0d, %0d cycles after the start's response): STATUS %b response %0d after the reset, bist_done expected 1",
+                     e1_place(e1_phase), e1, e1 - answered, data[10:0], resp));
+    end
+    $display("BIST with the stream idle: s_ready high again %0d cycles after the start's response; core reset with e1 at %0d cycles",
+             offset, e1 - answered);
+    check_status_idle("after BIST cut by a core reset as it ended");
+  endtask
+
+  task automatic core_reset_edges();
+    efa_batch saturation[$];
+    efa_batch overflow[$];
+    read_case("saturation", saturation);
+    read_case("overflow", overflow);
+    if (saturation[0].results[0][127] !== 1'b1 || overflow[0].n_i <= N_PARTICLE) begin
+      fail("bench: the first saturation batch must begin with a saturated result, the overflow batch must overflow");
+      return;
+    end
+    load_needed('{saturation[0]});
+    clear_sticky(32'h7D0);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        result_at_reset_edge(saturation[0], edge_number, phase[0]);
+      end
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        beat_at_reset_edge(overflow[0], edge_number, phase[0]);
+      end
+    end
+    bist_end_at_reset_edge();
+    check_status_idle("after the transfers at the edges of core resets");
+    check_counters("after the transfers at the edges of core resets");
   endtask
 
   // Core reset of low_cycles at a falling edge; the release falls in a cycle with axi_phase high,
