@@ -1422,6 +1422,7 @@ module efa_tb;
     u_stream.suspend_stability = 0;
     model_batches = 0;
     model_j = 0;
+    model_bist_done = 1;
     u_axi.read(ADDR_STATUS, data, resp);
     if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_BIST_BUSY] !== 1'b0 || data[ST_BIST_DONE] !== 1'b1) begin
       fail($sformatf("BIST run ending at e1 + 1 or e1 + 2 (e1 %s, at cycle %0d, %0d cycles after the start's response): STATUS %b response %0d after the reset, bist_done expected 1",
