@@ -1206,6 +1206,257 @@ module efa_tb;
     check_counters("after the batch");
     test_reset_core_short(batches, stop_point, idle_latency);
     test_reset_bist(stop_point, idle_latency);
+    core_reset_edges();
+  endtask
+
+  // TRANSFERS AT THE EDGES OF A CORE RESET
+  // e1 is the first clk edge that samples rst_n low. The core's own reset falls at e1 + 2 and acts
+  // from e1 + 3, so a beat may be taken at e1 to e1 + 2, and its sat or overflow must be kept. From
+  // the cycle that ends at e1 + 3, while rst_n is low, s_ready and m_valid must be low. Phase 1
+  // puts e1 on an axi_clk edge, phase 0 between two.
+
+  function automatic string e1_place(logic phase);
+    if (phase) begin
+      return "on an axi_clk edge";
+    end
+    return "between axi_clk edges";
+  endfunction
+
+  // Returns at the falling edge before e1 - 1.
+  task automatic wait_before_e1(input logic phase);
+    do begin
+      @(negedge clk);
+    end while (axi_phase !== ~phase);
+  endtask
+
+  // A result beat with sat set waits with m_ready low; rst_n falls for 8 cycles, and m_ready is high
+  // only in the cycle that ends at e1 + edge_number.
+  task automatic result_at_reset_edge(input efa_batch batch, input int edge_number, input logic phase);
+    string where;
+    int deadline;
+    int taken_before;
+    int taken_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    where = $sformatf("result beat with m_ready high only at e1 + %0d, e1 %s", edge_number, e1_place(phase));
+    set_config(batch.eps2, batch.scale);
+    u_stream.stall_percent = 100;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    deadline = int'(cycle) + 2000;
+    while (m_valid !== 1'b1 && int'(cycle) < deadline) begin
+      @(negedge clk);
+    end
+    if (m_valid !== 1'b1) begin
+      fail({where, ": no result offered"});
+    end
+    wait_before_e1(phase);
+    taken_before = u_stream.results_taken;
+    taken_at = -1;
+    for (int step = -1; step < 8; step++) begin
+      if (step == 0) begin
+        rst_n = 1'b0;
+        u_stream.suspend_stability = 1;
+      end
+      if (step == 3) begin
+        u_stream.require_s_ready_low = 1;
+        u_stream.require_m_valid_low = 1;
+      end
+      if (step == 5) begin
+        u_stream.flush_request++;
+      end
+      u_stream.stall_percent = (step == edge_number - 1) ? 0 : 100;
+      @(negedge clk);
+      if (taken_at < 0 && u_stream.results_taken != taken_before) begin
+        taken_at = step;
+      end
+    end
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    u_stream.require_m_valid_low = 0;
+    u_stream.stall_percent = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    if (edge_number <= 2 && taken_at != edge_number) begin
+      fail($sformatf("%s: the beat was not taken", where));
+    end
+    if (edge_number > 2 && taken_at >= 0) begin
+      fail($sformatf("%s: the beat was taken at e1 + %0d, after the core's reset fell at e1 + 2", where, taken_at));
+    end
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_SAT] !== (edge_number <= 2)) begin
+      fail($sformatf("%s: STATUS %b response %0d after the reset, sat expected %0d", where, data[10:0], resp,
+                     edge_number <= 2));
+    end
+    clear_sticky(32'h7D0);
+  endtask
+
+  // Sixteen i-beats taken, then the seventeenth, the last of the packet, held back and offered from
+  // e1 + edge_number; rst_n falls for 8 cycles.
+  task automatic beat_at_reset_edge(input efa_batch batch, input int edge_number, input logic phase);
+    string where;
+    int deadline;
+    int taken_before;
+    int taken_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    where = $sformatf("i-beat %0d offered from e1 + %0d, e1 %s", N_PARTICLE + 1, edge_number, e1_place(phase));
+    u_stream.stall_percent = 0;
+    u_stream.hold = 0;
+    taken_before = u_stream.i_taken;
+    for (int n = 0; n < N_PARTICLE; n++) begin
+      u_stream.source_queue.push_back('{data: batch.i_beats[n], last: 1'b0, is_j: 1'b0, first: (n == 0)});
+    end
+    deadline = int'(cycle) + 2000;
+    while (u_stream.i_taken < taken_before + N_PARTICLE && int'(cycle) < deadline) begin
+      @(negedge clk);
+    end
+    if (u_stream.i_taken < taken_before + N_PARTICLE) begin
+      fail({where, ": the first i-beats were not taken"});
+    end
+    u_stream.hold = 1;
+    u_stream.source_queue.push_back('{data: batch.i_beats[N_PARTICLE], last: 1'b1, is_j: 1'b0, first: 1'b0});
+    wait_before_e1(phase);
+    taken_before = u_stream.i_taken;
+    taken_at = -1;
+    for (int step = -1; step < 8; step++) begin
+      if (step == 0) begin
+        rst_n = 1'b0;
+        u_stream.suspend_stability = 1;
+      end
+      if (step == 3) begin
+        u_stream.require_s_ready_low = 1;
+        u_stream.require_m_valid_low = 1;
+      end
+      if (step == 5) begin
+        u_stream.flush_request++;
+      end
+      if (step == edge_number - 1) begin
+        u_stream.hold = 0;
+      end
+      @(negedge clk);
+      if (taken_at < 0 && u_stream.i_taken != taken_before) begin
+        taken_at = step;
+      end
+    end
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    u_stream.require_m_valid_low = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    if (edge_number <= 2 && taken_at != edge_number) begin
+      fail($sformatf("%s: the beat was not taken", where));
+    end
+    if (edge_number > 2 && taken_at >= 0) begin
+      fail($sformatf("%s: the beat was taken at e1 + %0d, after the core's reset fell at e1 + 2", where, taken_at));
+    end
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_OVERFLOW] !== (edge_number <= 2)) begin
+      fail($sformatf("%s: STATUS %b response %0d after the reset, overflow expected %0d", where, data[10:0], resp,
+                     edge_number <= 2));
+    end
+    clear_sticky(32'h7D0);
+  endtask
+
+  // BIST start by AXI with the stream idle; returns the edge of the start's write response.
+  task automatic start_bist_idle(output int answered);
+    int ticket;
+    ticket = u_axi.post_write(ADDR_BIST_CTRL, 32'h1, OKAY);
+    u_axi.wait_writes();
+    answered = u_axi.write_done_cycle[ticket];
+  endtask
+
+  // A BIST run that ends at e1 + 1 or e1 + 2, before the core's reset acts, must set bist_done. The
+  // end is seen at the ports only as s_ready rising again, and with the stream idle s_ready is low in
+  // every cycle that ends on an axi_clk edge, so a first run gives the end only to within two edges:
+  // the last edge before the first cycle with s_ready high, or the one before that. A run's length is
+  // the same every time, so the second run puts e1 three edges before that first cycle, which places
+  // the end at e1 + 1 or e1 + 2.
+  task automatic bist_end_at_reset_edge();
+    int answered;
+    int ready_edge;
+    int offset;
+    int e1;
+    logic e1_phase;
+    logic [31:0] data;
+    logic [1:0] resp;
+    clear_sticky(32'h3D0);
+    start_bist_idle(answered);
+    do begin
+      @(posedge clk);
+    end while (!(s_ready === 1'b1 && int'(cycle) > answered + 100) && int'(cycle) < answered + 20000);
+    ready_edge = int'(cycle);
+    model_bist_done = 1;
+    model_bist_fail = 0;
+    model_table_valid = 0;
+    if (s_ready !== 1'b1) begin
+      fail("BIST started with the stream idle did not end in 20000 cycles");
+      return;
+    end
+    offset = ready_edge - answered;
+    wait_cycles(2);
+    check_status_idle("after BIST with the stream idle");
+    clear_sticky(32'h3D0);
+
+    // same run, cut by a core reset as it ends
+    start_bist_idle(answered);
+    e1 = answered + offset - 3;
+    while (int'(cycle) < e1 - 1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    e1_phase = axi_phase;
+    u_stream.suspend_stability = 1;
+    wait_cycles(3);
+    u_stream.require_s_ready_low = 1;
+    wait_cycles(5);
+    rst_n = 1'b1;
+    u_stream.require_s_ready_low = 0;
+    wait_cycles(10);
+    u_stream.suspend_stability = 0;
+    model_batches = 0;
+    model_j = 0;
+    model_bist_done = 1;
+    u_axi.read(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || data[ST_CORE_RESET] !== 1'b0 || data[ST_BIST_BUSY] !== 1'b0 || data[ST_BIST_DONE] !== 1'b1) begin
+      fail($sformatf("BIST run ending at e1 + 1 or e1 + 2 (e1 %s, at cycle %0d, %0d cycles after the start's response): STATUS %b response %0d after the reset, bist_done expected 1",
+                     e1_place(e1_phase), e1, e1 - answered, data[10:0], resp));
+    end
+    $display("BIST with the stream idle: s_ready high again %0d cycles after the start's response; core reset with e1 at %0d cycles",
+             offset, e1 - answered);
+    check_status_idle("after BIST cut by a core reset as it ended");
+  endtask
+
+  task automatic core_reset_edges();
+    efa_batch saturation[$];
+    efa_batch overflow[$];
+    read_case("saturation", saturation);
+    read_case("overflow", overflow);
+    if (saturation[0].results[0][127] !== 1'b1 || overflow[0].n_i <= N_PARTICLE) begin
+      fail("bench: the first saturation batch must begin with a saturated result, the overflow batch must overflow");
+      return;
+    end
+    load_needed('{saturation[0]});
+    clear_sticky(32'h7D0);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        result_at_reset_edge(saturation[0], edge_number, phase[0]);
+      end
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int edge_number = 0; edge_number < 4; edge_number++) begin
+        beat_at_reset_edge(overflow[0], edge_number, phase[0]);
+      end
+    end
+    bist_end_at_reset_edge();
+    check_status_idle("after the transfers at the edges of core resets");
+    check_counters("after the transfers at the edges of core resets");
   endtask
 
   // Core reset of low_cycles at a falling edge; the release falls in a cycle with axi_phase high,
@@ -1470,6 +1721,170 @@ module efa_tb;
     read_case("random", random_batches);
     joint_reset_orders(smallest_batch(random_batches));
     check_counters("after the joint resets");
+    short_joint_resets();
+  endtask
+
+  // Register file after an AXI reset, with the core reset as it ends.
+  function automatic void model_after_joint_reset();
+    model_eps2 = 0;
+    model_scale = 0;
+    model_point = 0;
+    model_xy = 0;
+    model_table_valid = 0;
+    model_bist_done = 0;
+    model_bist_fail = 0;
+    model_bist_refused = 0;
+    model_sat = 0;
+    model_overflow = 0;
+    model_table_refused = 0;
+    model_batches = 0;
+    model_j = 0;
+    status_ignore[9:0] = '0;
+  endfunction
+
+  // Both resets released together after 20 cycles, to recover from a hung transfer.
+  task automatic joint_reset_recover();
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    phase_hold_allowed = 1;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(10);
+    phase_hold_allowed = 0;
+    model_after_joint_reset();
+  endtask
+
+  // AXI reset of 20 cycles with the block idle, and a core reset of 20 cycles that begins 1 or 2
+  // cycles before the AXI reset ends, so that both act together for that long. axi_rst_n rises in
+  // either phase of axi_clk, with an ID read and an EPS2 write waiting for the first axi_clk edge
+  // after it. With early requests, a TABLE_POINT read and a SCALE write follow while the first ones
+  // are outstanding. Every transfer taken must be answered, the reads must return the values after
+  // an AXI reset, and the writes must take effect.
+  task automatic short_joint_resets();
+    int read_id;
+    int read_point;
+    int write_eps2;
+    int write_scale;
+    int released;
+    int missing;
+    logic [31:0] eps2;
+    logic [5:0] scale;
+    string where;
+    string length;
+    string host;
+    string taken;
+    for (int early = 0; early < 2; early++) begin
+      for (int overlap = 1; overlap <= 2; overlap++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          length = "1 cycle";
+          if (overlap == 2) begin
+            length = "2 cycles";
+          end
+          host = "one request at a time";
+          if (early != 0) begin
+            host = "next requests offered early";
+          end
+          where = $sformatf("joint reset of %s, axi_rst_n released with axi_phase %0d, %s", length, phase, host);
+          eps2 = 32'h5A5A_0000 + 32'(16 * early + 4 * overlap + phase);
+          scale = 6'(16 * early + 4 * overlap + phase);
+          u_axi.write(ADDR_TABLE_POINT, point_register(5), OKAY);
+          u_axi.early_read = early[0];
+          u_axi.early_offer = early[0];
+
+          // AXI reset alone, requests offered while it acts
+          do begin
+            @(negedge clk);
+          end while (axi_phase !== phase[0]);
+          axi_rst_n = 1'b0;
+          u_axi.suspend_stability = 1;
+          wait_cycles(8);
+          u_axi.require_idle = 1;
+          read_id = u_axi.post_read(ADDR_ID);
+          write_eps2 = u_axi.post_write(ADDR_EPS2, eps2, OKAY);
+          if (early != 0) begin
+            read_point = u_axi.post_read(ADDR_TABLE_POINT);
+            write_scale = u_axi.post_write(ADDR_SCALE, {26'h0, scale}, OKAY);
+          end
+          wait_cycles(12 - overlap);
+
+          // core reset from overlap cycles before the AXI reset ends
+          rst_n = 1'b0;
+          phase_hold_allowed = 1;
+          wait_cycles(overlap);
+          if (axi_phase !== phase[0]) begin
+            fail($sformatf("bench: %s: axi_phase %b at the release", where, axi_phase));
+          end
+          axi_rst_n = 1'b1;
+          u_axi.require_idle = 0;
+          released = int'(cycle);
+          wait_cycles(20 - overlap);
+          rst_n = 1'b1;
+          while ((u_axi.reads_done != u_axi.read_tickets || u_axi.writes_done != u_axi.write_tickets) &&
+                 int'(cycle) < released + 100) begin
+            @(negedge clk);
+          end
+          phase_hold_allowed = 0;
+          u_axi.suspend_stability = 0;
+
+          // every transfer answered
+          missing = 0;
+          for (int ticket = read_id; ticket < u_axi.read_tickets; ticket++) begin
+            if (ticket >= u_axi.reads_done) begin
+              missing++;
+              taken = "never taken";
+              if (u_axi.read_accept_cycle.exists(ticket)) begin
+                taken = $sformatf("taken at cycle %0d", u_axi.read_accept_cycle[ticket]);
+              end
+              fail($sformatf("%s: read %0d (axi_rst_n rose at cycle %0d) %s, no response after %0d cycles", where,
+                             ticket - read_id, released, taken, int'(cycle) - released));
+            end
+          end
+          for (int ticket = write_eps2; ticket < u_axi.write_tickets; ticket++) begin
+            if (ticket >= u_axi.writes_done) begin
+              missing++;
+              taken = "never taken on both channels";
+              if (u_axi.write_accept_cycle.exists(ticket)) begin
+                taken = $sformatf("taken at cycle %0d", u_axi.write_accept_cycle[ticket]);
+              end
+              fail($sformatf("%s: write %0d (axi_rst_n rose at cycle %0d) %s, no response after %0d cycles", where,
+                             ticket - write_eps2, released, taken, int'(cycle) - released));
+            end
+          end
+          if (missing != 0) begin
+            u_axi.abandon();
+            u_axi.early_read = 0;
+            u_axi.early_offer = 0;
+            joint_reset_recover();
+            continue;
+          end
+
+          // read values and writes in effect
+          if (u_axi.read_data[read_id] !== ID_VALUE || u_axi.read_response[read_id] !== OKAY) begin
+            fail($sformatf("%s: ID read %h response %0d", where, u_axi.read_data[read_id],
+                           u_axi.read_response[read_id]));
+          end
+          if (early != 0 && ((u_axi.read_data[read_point] & 32'h000F_0F0F) !== 32'h0 ||
+                        u_axi.read_response[read_point] !== OKAY)) begin
+            fail($sformatf("%s: TABLE_POINT read %h response %0d, expected 0 after the AXI reset", where,
+                           u_axi.read_data[read_point], u_axi.read_response[read_point]));
+          end
+          u_axi.early_read = 0;
+          u_axi.early_offer = 0;
+          wait_cycles(10);
+          model_after_joint_reset();
+          u_axi.check_read(ADDR_EPS2, eps2);
+          model_eps2 = eps2;
+          if (early != 0) begin
+            u_axi.check_read(ADDR_SCALE, {26'h0, scale}, 32'h3F);
+            model_scale = scale;
+          end
+          check_status_idle(where);
+        end
+      end
+    end
+    check_counters("after the short joint resets");
   endtask
 
   // Both resets asserted together for the 16 cycles required and released in every order, up to
@@ -1730,6 +2145,115 @@ module efa_tb;
     check_counters("after the batches");
     bist_and_first_beat(after, first_run);
     tap_start_against_first_beat(batches);
+    refused_writes_in_j_packet();
+  endtask
+
+  // Refused TABLE_Z writes, alone and back to back, and BIST_CTRL writes with bit 0 set and clear,
+  // in a j-packet of 100 beats offered with s_valid held high: every j-beat must still be taken N_I
+  // cycles after the one before. The packet carries a batch's own j-particles among copies of zero
+  // mass, which add exactly zero, so the batch's results stand.
+  task automatic refused_writes_in_j_packet();
+    efa_batch cases[$];
+    efa_batch source;
+    efa_batch batch;
+    int start;
+    int seen;
+    int beat_cycles[$];
+    int spacing;
+    int wrong;
+    bit packet_open;
+    read_case("reset", cases);
+    source = null;
+    foreach (cases[b]) begin
+      if (source == null && cases[b].n_i == N_I && cases[b].n_j <= 4) begin
+        source = cases[b];
+      end
+    end
+    if (source == null) begin
+      fail("bench: the reset case has no batch of N_I i-particles and at most 4 j-particles");
+      return;
+    end
+    batch = new;
+    batch.source = "refused writes";
+    batch.number = 0;
+    batch.eps2 = source.eps2;
+    batch.scale = source.scale;
+    batch.n_i = source.n_i;
+    batch.n_j = 100;
+    batch.i_beats = source.i_beats;
+    for (int n = 0; n < batch.n_j; n++) begin
+      if (n % 33 == 0 && n / 33 < source.n_j) begin
+        batch.j_beats.push_back(source.j_beats[n / 33]);
+      end else begin
+        batch.j_beats.push_back({32'h0, source.j_beats[n % source.n_j][95:0]});
+      end
+    end
+    batch.results = source.results;
+    load_needed('{batch});
+    clear_sticky(32'h3D0);
+
+    set_config(batch.eps2, batch.scale);
+    u_stream.gap_percent = 0;
+    u_stream.stall_percent = 0;
+    start = u_stream.j_taken;
+    push_results(batch, 1);
+    push_i(batch);
+    push_j(batch, 0, batch.n_j);
+    count_batch(batch, 1);
+    fork
+      begin
+        seen = start;
+        while (seen < start + batch.n_j) begin
+          @(negedge clk);
+          if (u_stream.j_taken != seen) begin
+            beat_cycles.push_back(u_stream.last_j_cycle);
+            seen = u_stream.j_taken;
+          end
+        end
+      end
+      begin
+        wait_j_taken(start + 11, 2000);
+        u_axi.write(ADDR_TABLE_Z, 32'h0000_1357, SLVERR);
+        repeat (3) begin
+          void'(u_axi.post_write(ADDR_TABLE_Z, 32'h0000_2468, SLVERR));
+        end
+        u_axi.wait_writes();
+        u_axi.write(ADDR_BIST_CTRL, 32'h1, SLVERR);
+        u_axi.write(ADDR_BIST_CTRL, 32'h0, OKAY);
+        void'(u_axi.post_write(ADDR_BIST_CTRL, 32'h0, OKAY));
+        void'(u_axi.post_write(ADDR_BIST_CTRL, 32'h1, SLVERR));
+        void'(u_axi.post_write(ADDR_TABLE_Z, 32'h0000_0001, SLVERR));
+        u_axi.wait_writes();
+        packet_open = u_stream.j_in_packet != 0;
+      end
+    join
+    model_table_refused = 1;
+    model_bist_refused = 1;
+    if (!packet_open) begin
+      fail("bench: the j-packet ended before the refused writes were answered");
+    end
+    wait_until_drained("batch with refused writes in its j-packet", 20000);
+
+    wrong = 0;
+    for (int n = 1; n < beat_cycles.size(); n++) begin
+      spacing = beat_cycles[n] - beat_cycles[n - 1];
+      if (spacing != N_I) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("j-beat %0d of %0d taken %0d cycles after the one before, not N_I = %0d, with s_valid held high and refused writes in the packet",
+                         n, batch.n_j, spacing, N_I));
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%0d j-beats in all taken off the pace of one every N_I cycles", wrong));
+    end
+    $display("j-packet of %0d beats with 9 refused or idle writes to TABLE_Z and BIST_CTRL: %0d beats off the pace",
+             batch.n_j, wrong);
+    u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
+    check_status_idle("after the batch with refused writes");
+    check_counters("after the batch with refused writes");
+    clear_sticky(32'h3D0);
   endtask
 
   // BIST_CTRL write and a batch's first i-beat offered for the same edge: the write wins, BIST
