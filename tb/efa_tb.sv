@@ -1148,6 +1148,9 @@ module efa_tb;
     clear_sticky(32'h3D0);
     check_status_idle("after the table load");
 
+    // TABLE_Z write whose end meets the fall of the core's reset
+    table_z_at_reset_edge(stop_point);
+
     // batch cut by a core reset in its j-packet
     set_config(batch.eps2, batch.scale);
     start = u_stream.j_taken;
@@ -1519,6 +1522,109 @@ module efa_tb;
     u_stream.suspend_stability = 0;
     model_batches = 0;
     model_j = 0;
+  endtask
+
+  // TABLE_Z write of point index with the array idle. With fall_edge zero or more, rst_n is low for 6
+  // cycles and the core's reset falls (e1 + 2) fall_edge edges after the edge that takes AW and W.
+  // response_edge counts from that edge too.
+  task automatic table_z_write_cut(input int index, input int fall_edge, output logic [1:0] resp,
+                                   output int response_edge);
+    int ticket;
+    int taken;
+    u_axi.wait_writes();
+    if (model_point != index) begin
+      u_axi.write(ADDR_TABLE_POINT, point_register(index), OKAY);
+      model_point = index;
+    end
+    model_xy = {table_words[index][31:16], table_words[index][15:0]};
+    u_axi.write(ADDR_TABLE_XY, model_xy, OKAY);
+    ticket = u_axi.post_write(ADDR_TABLE_Z, {16'h0, table_words[index][47:32]}, OKAY, 4'hF, 0);
+    while (!u_axi.write_accept_cycle.exists(ticket)) begin
+      @(negedge clk);
+    end
+    taken = u_axi.write_accept_cycle[ticket];
+    response_edge = -1;
+    if (fall_edge >= 0) begin
+      if (int'(cycle) > taken + fall_edge - 3) begin
+        fail($sformatf("bench: e1 + 2 at %0d edges after the TABLE_Z write is already past", fall_edge));
+      end
+
+      // rst_n falls after edge e1 - 1
+      while (int'(cycle) < taken + fall_edge - 3) begin
+        @(negedge clk);
+        if (response_edge < 0 && axi_bvalid === 1'b1) begin
+          response_edge = int'(cycle) - taken;
+        end
+      end
+      rst_n = 1'b0;
+      u_stream.suspend_stability = 1;
+      repeat (6) begin
+        @(negedge clk);
+        if (response_edge < 0 && axi_bvalid === 1'b1) begin
+          response_edge = int'(cycle) - taken;
+        end
+      end
+      rst_n = 1'b1;
+    end
+    while (u_axi.writes_done <= ticket) begin
+      @(negedge clk);
+      if (response_edge < 0 && axi_bvalid === 1'b1) begin
+        response_edge = int'(cycle) - taken;
+      end
+    end
+    resp = u_axi.write_response[ticket];
+    if (fall_edge >= 0) begin
+      wait_cycles(10);
+      u_stream.suspend_stability = 0;
+      model_batches = 0;
+      model_j = 0;
+    end
+  endtask
+
+  // A point that reached the SRAMs of column 3 at or before e1 + 2, where the core's reset falls,
+  // is answered OKAY and advances TABLE_POINT; one that had not is refused with TABLE_POINT and
+  // TABLE_XY kept. R, the response edge of a write with no reset, places the write's end at R - 2 or
+  // R - 1, so e1 + 2 = R - 1 meets the end and e1 + 2 = R - 3 precedes it.
+  task automatic table_z_at_reset_edge(input int index);
+    int response_edge;
+    int edge_seen;
+    int fall_edge;
+    logic [1:0] resp;
+    table_z_write_cut(index, -1, resp, response_edge);
+    if (resp !== OKAY) begin
+      fail($sformatf("TABLE_Z write of point %0d with the array idle: response %0d", index, resp));
+    end
+    model_point = (index + 1) % (GRID_POINTS**3);
+    $display("TABLE_Z write with the array idle: bvalid rises %0d edges after AW and W are taken", response_edge);
+    for (int early = 0; early < 2; early++) begin
+      fall_edge = (early != 0) ? response_edge - 3 : response_edge - 1;
+      table_z_write_cut(index, fall_edge, resp, edge_seen);
+      $display("TABLE_Z write, core reset falling %0d edges after AW and W are taken: response %0d, bvalid at edge %0d",
+               fall_edge, resp, edge_seen);
+      if (early != 0) begin
+        if (resp !== SLVERR) begin
+          fail($sformatf("TABLE_Z write of point %0d, core reset falling at edge %0d, before the write ended (R = %0d): response %0d, expected SLVERR",
+                         index, fall_edge, response_edge, resp));
+        end
+        u_axi.check_read(ADDR_TABLE_XY, model_xy);
+      end else begin
+        if (resp !== OKAY) begin
+          fail($sformatf("TABLE_Z write of point %0d, core reset falling at edge %0d, with the write ended at R - 2 or R - 1 (R = %0d): response %0d at edge %0d, expected OKAY",
+                         index, fall_edge, response_edge, resp, edge_seen));
+        end
+        model_point = (index + 1) % (GRID_POINTS**3);
+      end
+      u_axi.check_read(ADDR_TABLE_POINT, point_register(model_point), 32'h000F_0F0F);
+    end
+
+    // the refused point may or may not have reached the SRAMs
+    table_z_write_cut(index, -1, resp, response_edge);
+    if (resp !== OKAY) begin
+      fail($sformatf("TABLE_Z write of point %0d after the core resets: response %0d", index, resp));
+    end
+    model_point = (index + 1) % (GRID_POINTS**3);
+    check_status_idle("after TABLE_Z writes cut by core resets");
+    check_counters("after TABLE_Z writes cut by core resets");
   endtask
 
   // Batch cut by a core reset in its j-packet; j-particles taken stay in flight in the partitions.
