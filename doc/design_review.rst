@@ -158,10 +158,15 @@ Second review
      - With both resets asserted and the toggle held in reset, axi_clk has no edges, so
        the register file never sees its reset.
      - high
-     - The toggle runs freely and is cleared by one pulse when both resets become
-       asserted; power-up reset at least 16 core cycles.
+     - The phase flop is held high while both resets are asserted (seen through a
+       synchronizer of their gate), so axi_clk runs at the core rate. The AXI domain stays in
+       reset until the divider runs at half rate again, and the release of ``axi_rst_n``
+       into its synchronizer is delayed by five clk edges, so that a joint reset of one or
+       two cycles is seen first. Power-up reset at least 16 core cycles.
      - every run's power-up, in four states (``make bench-four-state``); reset_axi ends with 26
-       joint resets, the AXI reset released from 13 cycles before to 12 after the core reset
+       joint resets, the AXI reset released from 13 cycles before to 12 after the core reset,
+       and puts the core reset 1 and 2 cycles before the AXI reset's end, in both phases of
+       axi_clk, with an access at the first axi_clk edge after it
    * - 23
      - An asynchronously asserted core reset changes loader flops inside the setup window
        of the running AXI state machine.
@@ -286,15 +291,16 @@ requirements, the plan and the interface notes alone, by a reader who had no par
        ID bits are folded constants, so each revision builds its bit from spare gates.
      - medium
      - Every metal revision must change the top's ID, so a partition change brings a top change
-       with it. Tie cells for the revision bits are left for the next base layout.
+       with it. The base layout of design 0x0EFA02 has no tie cells for the revision bits
+       either.
      - open
    * - 37
      - The TAP's IDCODE is the same on every revision, and the ``ID`` reset column gives
        revision 1's value for a base that reads 0x0EFA0100.
      - low
-     - The interface notes give each revision's ID and say that IDCODE does not follow the
+     - The interface notes give the base's ID and say that IDCODE does not follow the
        metal revision.
-     - smoke (ID of revision 1), the base bench (revision 0)
+     - smoke (ID 0x0EFA0200 of design 0x0EFA02)
    * - 38
      - A partition ECO would be judged only through the partition's timing views at the top;
        its own timing, DRC and antennas would go unchecked.
@@ -380,7 +386,7 @@ instrumented runs and sweeps quoted below, were scratch work and are not kept in
 repository. None of them changes a
 result, a register or a response beyond timing that the interface notes leave free, so none
 gets a test of its own. Mutant 23 leaves the loaded table as it is, because the
-bit it sets lies above the three components and the partition does not store it. Mutant 103
+bit it sets lies above the three components and the partition does not store it. Mutant 104
 only adds edges to the partition clock.
 
 .. list-table::
@@ -402,7 +408,7 @@ only adds edges to the partition clock.
        zero. The directed run sends d = 0 with eps^2 = 0 to every slot of partition 0 and
        passes with the mutant.
    * - 23
-     - ``op_data[52]`` of the table loader inverted (``efa_loader.sv``, line 85)
+     - ``op_data[52]`` of the table loader inverted (``efa_loader.sv``, line 91)
      - Every table write carries a 1 in bit 52 of the bus word, which lies in bits 63:48,
        above the three components.
      - A table write stores ``{16'h0, cz, cy, cx}`` whatever bits 63:48 of the bus hold (the
@@ -429,7 +435,7 @@ only adds edges to the partition clock.
        interface notes give a BIST run as about 5,200 cycles and fix no start latency. A
        busy partition that the loader or BIST could meet needs an open batch, which refuses
        both (the specification's Ownership of the partitions).
-   * - 95
+   * - 96
      - ``meta`` of the TAP start's synchronizer in BIST inverted (``efa_sync.sv``, line 10)
      - The synchronized start toggle has the opposite level but changes in the same cycles,
        so every TAP start is seen as before. Only start-up differs: from a start state of
@@ -444,7 +450,7 @@ only adds edges to the partition clock.
        ``rst_n`` and ``trst_n`` low from time 0, as in the bench, nothing starts. A lasting
        difference would need a TAP start in the first cycles of power-up that no power-up
        reset follows.
-   * - 103
+   * - 104
      - ``pair`` inverted in the clock enable of partition 6 (``efa_part_control.sv``,
        line 161)
      - The pipeline clock also runs in cycles with no pair, idle ones included. In a cycle
@@ -459,9 +465,9 @@ only adds edges to the partition clock.
        gating, so the added edges show only in power. A lost edge needs a ``j`` to a
        partition with slot 1 loaded and slot 0 not, which only a partition-level bench can
        send.
-   * - 104
+   * - 105
      - ``!part_busy`` stuck at 1 in BIST's wait for idle partitions (``efa_mbist.sv``,
-       line 176)
+       line 178)
      - BIST waits only for the loader, not for the partitions' busy.
      - As for mutant 93, which has the same effect on BIST: the partitions can be busy then
        only with the last table write, which has already reached every SRAM, and BIST starts

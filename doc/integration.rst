@@ -186,7 +186,8 @@ Resets
 
 The three resets are active low and asynchronous at the pins. ``rst_n`` and ``axi_rst_n``
 are sampled by two-flop synchronizers, and every register of the core and AXI domains is
-reset synchronously, so ``clk`` must run while they are asserted. ``trst_n`` resets the TAP
+reset synchronously, so ``clk`` must run while they are asserted. ``axi_rst_n`` is the
+ARESETn of the AXI4-Lite interface and resets the host's master with the register file. ``trst_n`` resets the TAP
 asynchronously. The paths below are read from the RTL.
 
 .. list-table::
@@ -199,12 +200,16 @@ asynchronously. The paths below are read from the RTL.
    * - ``rst_n``
      - two flops on clk, then a register that stretches the reset to at least three cycles
      - 4 clk cycles
-     - the core's reset falls at the third clk edge after ``rst_n`` falls, lasts at least
-       three cycles, and ends within 6 clk cycles after ``rst_n`` rises
+     - the core's reset falls at the third clk edge after ``rst_n`` falls, the last edge at
+       which a stream transfer can be taken (interface notes), lasts at least three cycles,
+       and ends within 6 clk cycles after ``rst_n`` rises
    * - ``axi_rst_n``
-     - two flops on axi_clk, held after a joint reset until the divider runs at half rate
+     - two flops on axi_clk. Their input is held low after a joint reset until the divider
+       runs at half rate, and its release is delayed by two flops and three registers on clk
      - 4 axi_clk cycles
      - the register file's reset falls at the second axi_clk edge after ``axi_rst_n`` falls
+       and ends at an axi_clk edge, the eighth or ninth clk edge after ``axi_rst_n`` rises
+       (one later if a synchronizer resolves late), or later after a joint reset
    * - ``trst_n``
      - TAP: asynchronous assertion and release through two flops on tck. BIST side: two
        flops on clk
@@ -216,7 +221,8 @@ At power-up ``rst_n`` and ``axi_rst_n`` must be asserted together for at least 1
 with ``clk`` running. The divider's phase flop has no reset of its own. While both resets are
 asserted it is held high, so ``axi_clk`` runs at the core rate, the AXI domain takes its
 reset, and the divider leaves the joint reset at a known phase. The two may then be released
-in either order. The bench asserts all three resets for 20 core cycles and releases
+in either order, and either may later begin while the other ends. ``trst_n`` must be asserted
+at power-up as well. The bench asserts all three resets for 20 core cycles and releases
 ``trst_n`` after two TCK edges. No port accepts a transfer while the logic behind it is in
 reset.
 
@@ -228,11 +234,13 @@ reset.
    * - ``rst_n``
      - aborts the batch and clears the partitions, stations, loader and BIST. ``s_ready`` and
        ``m_valid`` stay low. AXI stays up with ``STATUS.core_reset`` set, and writes to
-       ``TABLE_Z`` and ``BIST_CTRL`` complete with SLVERR and no effect.
+       ``TABLE_Z`` and ``BIST_CTRL`` complete with SLVERR and no effect. The SRAMs keep the
+       table, except a point whose ``TABLE_Z`` the reset answers with SLVERR, which is then
+       undefined, and the words that an aborted BIST run has written.
    * - ``axi_rst_n``
      - clears the register file, including the table's grid index. AXI ready outputs are low.
        A running batch finishes with its copied configuration, and a new batch's first beat
-       waits until the AXI domain is out of reset.
+       waits until the AXI domain is out of reset. ``BATCH_COUNT`` and ``J_COUNT`` are kept.
    * - ``trst_n``
      - returns the TAP to Test-Logic-Reset with IDCODE selected and never starts BIST. The
        core and a running BIST are left alone.
@@ -472,29 +480,29 @@ netlist simulations.
 Spare cells and metal revisions
 ===============================
 
-The block is delivered as metal revision 1: the base layout, from which the base layers would
-be made, with spare cells of the top connected in the metal layers. The revision reads ``ID``
-0x0EFA0101, whose low byte is the metal revision, and adds the sticky ``STATUS`` bit
-``result_stall`` (interface notes). Its cells, their places and every layer below M1 are those
-of the base, and ``make check-metal-only`` compares them.
+The block is delivered as the base layout of design 0x0EFA02, metal revision 0, which reads
+``ID`` 0x0EFA0200. The sticky ``STATUS`` bit ``result_stall`` (interface notes) is part of its
+RTL. Every spare cell is unused.
 
 Both levels hold groups of spare cells for later fixes (the plan gives their content):
 
 - The partition has 18 groups (306 cells, 36 of them flops), spread over its logic and its
   SRAM channels, in each of the eight placements.
 - The top has 17 groups (289 cells, 34 flops) along the spine, from the west channel to the
-  east end, clear of the clock trunk's line. Revision 1 uses 15 of their cells in groups 02
-  and 03 under column 0, and 32 flops and 174 gates remain.
-- Every register lies within 40 um (Manhattan) of a spare flop and of a group's gates in the
-  base, which ``make check-spares`` measures. ``build/LEVEL/spares.tsv`` lists every spare
-  with its cell and place.
+  east end, clear of the clock trunk's line.
+- Every register lies within 40 um (Manhattan) of a spare flop and of a group's gates, which
+  ``make check-spares`` measures. ``build/LEVEL/spares.tsv`` lists every spare with its cell
+  and place.
 
-A further metal-only change is made by the block's owner, not at integration. Its RTL and
-testbench changes go into new patches in ``eco/``, its edits into a change list, and ``make
-metal-eco LEVEL=efa_top ECO_CHANGES=FILE`` writes the revised top to ``build/efa_top_eco``. A
-change to the partition is made the same way with ``LEVEL=efa_part``, and its GDS then replaces
-the partition's in the top (``ECO_PARTITION_GDS``). The hand-off views of a revision are built
-from its own folder and sign-off run, as ``make release`` does for revision 1.
+A metal-only change is made by the block's owner, not at integration. Its edits go into a
+change list, and ``make metal-eco LEVEL=efa_top ECO_CHANGES=FILE`` writes the revised top to
+``build/efa_top_eco``, which ``make check-metal-only`` compares with the base: every cell, its
+place and every layer below M1 must be equal. A change to the partition is made the same way
+with ``LEVEL=efa_part``, and its GDS then replaces the partition's in the top
+(``ECO_PARTITION_GDS``). The revision needs its own sign-off configuration, with its RTL and
+bench changes as patches applied to a copy, and its hand-off views are built from its own
+folder and sign-off run. Revision 1 of design 0x0EFA01 was made this way, and its files
+(``eco/`` and ``signoff/efa_top_eco.toml``) run at commit 9ed691b.
 
 Estimates
 =========

@@ -103,10 +103,12 @@ outputs and changes its own AXI outputs only at a ``clk`` edge that ends a cycle
 ``axi_phase`` is high. ``axi_phase`` runs through every reset once the power-up reset has
 been applied (both resets asserted together for at least 16 core cycles).
 
-A core reset takes effect two ``clk`` edges after ``rst_n`` falls, through the reset
-synchronizer, and ``rst_n`` must stay low for at least 4 ``clk`` cycles. A transfer taken
-before the reset takes effect belongs to the batch that the reset aborts. An AXI reset
-alone behaves likewise on ``axi_clk``.
+``rst_n`` must stay low for at least 4 ``clk`` cycles. A core reset takes effect at the
+third ``clk`` edge after ``rst_n`` falls, through the reset synchronizer. That edge is the
+last one at which a stream transfer can be taken, and ``s_ready`` and ``m_valid`` are low
+from it until the reset ends. A transfer taken up to that edge belongs to the batch that the
+reset aborts, and its ``sat`` or ``overflow`` is recorded. An AXI reset alone behaves likewise
+on ``axi_clk``.
 
 Input and output delays are counted from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. The external registers must therefore be clocked with
@@ -130,7 +132,8 @@ are ignored.
 During a j-packet the block takes one beat every N_I cycles, so the array computes eight
 pairs per cycle. ``s_ready`` is low from the j-packet's last beat until the batch's last
 result has been taken, and while the table loader or BIST owns the partitions, during a
-core reset, and, for a batch's first beat, while the AXI domain is in reset.
+core reset, and, for a batch's first beat, while the AXI domain is in reset. ``s_ready``
+may be low for one cycle within the i-packet, while the start is issued.
 
 The batch's eps^2 and force scale are copied from ``EPS2`` and ``SCALE`` when its first
 i-beat is taken. A later write to them applies to the next batch.
@@ -164,17 +167,19 @@ Per-batch overhead
 ------------------
 
 A batch of n i-particles and J j-particles takes about n cycles of i-load, J x N_I cycles
-of j-packet, the pipeline's depth plus the spine's round trip, and n cycles of result
-drain with ``m_ready`` high. Only the j-packet runs at eight pairs per cycle. The exact
+of j-packet, the pipeline's depth plus the spine's round trip, and n + 2(c - 1) cycles of
+result drain with ``m_ready`` high, where c is the number of columns that hold the batch's
+i-particles. Only the j-packet runs at eight pairs per cycle. The exact
 figure is in the specification's size section.
 
 Registers
 =========
 
 AXI4-Lite, 12-bit byte address, 32-bit registers on word addresses. The slave takes one
-write (``AW`` and ``W`` together) and one read at a time; a read and a write may be in
-progress together. ``wstrb`` selects the bytes written in read-write registers; a write to
-a command register acts whatever ``wstrb`` is. A read of an address not listed, or not on a
+write at a time and may take ``AW`` before ``W``. It takes one read at a time, and a read and a
+write may be in progress together. ``wstrb`` selects the bytes written in read-write
+registers. A write to a command register (``STATUS_CLEAR``, ``TABLE_Z`` and ``BIST_CTRL``)
+acts whatever ``wstrb`` is. Bits not listed read as zero. A read of an address not listed, or not on a
 word boundary, returns zero with DECERR, and a write to one has no effect and returns
 DECERR. A write to a read-only register returns OKAY and has no effect, and a read of a
 write-only register returns zero with OKAY. A write takes effect one axi_clk cycle after
@@ -191,8 +196,8 @@ its address and data are taken.
    * - 0x000
      - ``ID``
      - R
-     - 0x0EFA0101
-     - [31:8] design (0x0EFA01), [7:0] metal revision
+     - 0x0EFA0200
+     - [31:8] design (0x0EFA02), [7:0] metal revision
    * - 0x004
      - ``PARAMS``
      - R
@@ -282,11 +287,10 @@ wins, and the bit stays set. A stall whose ``axi_clk`` edge falls while the AXI 
 reset is not recorded.
 
 The low byte of ``ID`` is the metal revision. It counts the changes made to the layout in
-the metal layers alone, with spare cells, after the base layout. The base layout (revision 0)
-reads 0x0EFA0100 and has no ``result_stall`` bit (``STATUS[10]`` reads 0). Revision 1 adds
-``ID`` 0x0EFA0101 and ``result_stall``. Every later metal revision, of the top or of the
-partition, must change the low byte of ``ID``, so a partition change brings a change of the
-top with it. The TAP's IDCODE (0x1EFA7001) does not follow the metal revision.
+the metal layers alone, with spare cells, after the base layout, which reads 0x0EFA0200.
+Every metal revision, of the top or of the partition, must change the low byte of ``ID``, so
+a partition change brings a change of the top with it. The TAP's IDCODE (0x1EFA7001) does not
+follow the metal revision.
 
 Loading the table
 -----------------
@@ -296,7 +300,8 @@ for each point ``TABLE_XY`` and ``TABLE_Z``. The ``TABLE_Z`` write sends the poi
 every partition, and its write response comes once the point has been written into the
 SRAMs of the farthest column. ``TABLE_POINT`` then advances gx first, then gy, then gz,
 and wraps from (10, 10, 10) to (0, 0, 0). A write to ``TABLE_POINT`` with a field above 10
-returns SLVERR and changes nothing.
+returns SLVERR and changes nothing. The check applies to the register as merged with
+``wstrb``.
 
 Points may be written in any order by setting ``TABLE_POINT`` before each. The
 correction components are those of the specification's correction table.
@@ -307,9 +312,10 @@ BIST
 A start (``BIST_CTRL`` bit 0, or the TAP's MBIST_CTRL) runs March C- on all 64 SRAMs at
 once, first with a solid background (all zeros, with all ones as its complement) and then with a
 checkerboard (0x5555...5 on even words, 0xAAAA...A on odd words, and their complements).
-It clears the fail bits, runs the march over words 0 to 255, collects each partition's
-eight fail bits into ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``, clears ``table_valid`` and sets
-``bist_done``. A run takes about 5,200 core cycles (10 operations a word for each background).
+It clears ``table_valid`` and the fail bits as it starts, runs the march over words 0 to 255,
+collects each partition's eight fail bits into ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` and sets
+``bist_done``. A run aborted by a core reset sets no ``bist_done`` and leaves the fail bits at
+zero. A run takes about 5,200 core cycles (10 operations a word for each background).
 
 Requests that meet
 ==================
@@ -320,35 +326,47 @@ Requests that meet
    * - case
      - outcome
    * - ``TABLE_Z`` or ``TABLE_POINT`` write while a batch is open or BIST runs
-     - SLVERR, no effect, ``table_refused`` set (``TABLE_POINT`` write: SLVERR only)
+     - SLVERR, no effect on the registers or the streams, ``table_refused`` set
+       (``TABLE_POINT`` write: SLVERR only). A ``TABLE_POINT`` write is judged at the
+       axi_clk edge at which it takes effect
    * - i-beat offered while a table write or BIST runs
-     - not taken (``s_ready`` low) until it ends
+     - not taken (``s_ready`` low) until it ends. A table write ends when the point has
+       reached the SRAMs of the farthest column, before its write response
    * - ``TABLE_Z`` or ``BIST_CTRL`` write and a batch's first i-beat close together
      - whichever is taken first wins. The first beat of a batch is taken only at a ``clk``
        edge that is not an axi_clk edge, and a write taken at an axi_clk edge drops
        ``s_ready`` from that edge. A beat taken at the edge before opens the batch, and the
        write is then refused as above
    * - BIST start (AXI or TAP) while a batch is open, or from AXI while the core is in reset
-     - refused, ``bist_refused`` set; an AXI start returns SLVERR
+     - refused, ``bist_refused`` set; an AXI start returns SLVERR. A refused ``BIST_CTRL``
+       write has no effect on the streams
    * - TAP BIST start while the core is in reset
      - lost without a flag, since the core side of its crossing is held in reset
+   * - TAP BIST start while a table write runs
+     - the write completes with OKAY, then BIST runs
    * - BIST start while BIST runs
      - ignored, OKAY
    * - AXI and TAP BIST starts in the same cycle
      - one run
    * - TAP BIST start and a batch's first i-beat close together
-     - whichever is taken first wins. A TAP start is taken at the first axi_clk edge after
-       it reaches the core, so it meets a first beat as a ``BIST_CTRL`` write does: a beat
-       taken at an earlier edge opens the batch and the start is refused
+     - whichever is taken first wins. A TAP start reaches the core at the fourth ``clk``
+       edge after the rising TCK edge that ends Update-DR, or at the fifth if its
+       synchronizer resolves late. It is taken at that edge if it is an axi_clk edge, and
+       otherwise at the next one. Refusal (batch open) and loss (core in reset) are judged
+       at the edge at which it is taken, so it meets a first beat as a ``BIST_CTRL`` write
+       does: a beat taken at an earlier edge opens the batch and the start is refused. A
+       TAP start does not depend on the AXI domain's reset
    * - TAP reset (``trst_n``) at any time
-     - no BIST start, whatever the state of MBIST_CTRL
+     - no BIST start, whatever the state of MBIST_CTRL. A TAP start still crossing to the
+       core when ``trst_n`` falls may be lost
    * - write to ``TABLE_Z`` or ``BIST_CTRL`` during a core reset
-     - SLVERR, no effect (``BIST_CTRL`` also sets ``bist_refused``)
-   * - core-side write in the first cycles after ``rst_n`` rises
+     - SLVERR, no effect (a ``BIST_CTRL`` write with bit 0 set also sets ``bist_refused``)
+   * - ``TABLE_Z`` or ``BIST_CTRL`` write in the first cycles after ``rst_n`` rises
      - SLVERR with no effect while the core is still in reset, which ends within 6
        ``clk`` cycles after ``rst_n`` rises; OKAY and the normal action after that
    * - core reset while a ``TABLE_Z`` response is pending
-     - SLVERR; ``TABLE_POINT`` and ``TABLE_XY`` keep their values
+     - OKAY if the point was written before the reset took effect, and ``TABLE_POINT``
+       advances. Otherwise SLVERR, and ``TABLE_POINT`` and ``TABLE_XY`` keep their values
    * - AXI read and write of one address in the same cycle
      - the read returns the value before the write
    * - core reset during a batch

@@ -416,7 +416,11 @@ synchronizer and registers therefore see edges and take their reset, and the div
 leaves the joint reset at a known phase. A clear by a single pulse was not used because it
 cannot leave an unknown start state in four-state or gate-level simulation. The AXI domain
 is held in reset until the divider has resumed, so no AXI register leaves reset while
-axi_clk runs at the core rate. In any other reset axi_clk keeps its normal rate. At
+axi_clk runs at the core rate. The hold reaches the AXI reset synchronizer three clk edges
+after the joint reset begins, so the release of ``axi_rst_n`` into that synchronizer is
+delayed by five clk edges (a two-flop synchronizer and three registers). A joint reset that
+begins one or two cycles before ``axi_rst_n`` rises is then seen before the AXI domain
+leaves reset, with one edge to spare for each synchronizer. In any other reset axi_clk keeps its normal rate. At
 power-up both resets must be asserted together for at least 16 core cycles.
 
 .. list-table::
@@ -427,9 +431,9 @@ power-up both resets must be asserted together for at least 16 core cycles.
    * - ``rst_n``
      - aborts the batch, clears partitions, stations, loader and BIST, holds ``s_ready``
        and ``m_valid`` low. AXI stays up. ``STATUS.core_reset`` shows it. Writes to
-       core-side registers complete with SLVERR and have no effect. A table write whose
-       response is pending completes with SLVERR, and the grid index and the half point
-       stay as they were.
+       ``TABLE_Z`` and ``BIST_CTRL`` complete with SLVERR and have no effect. A table write
+       whose response is pending completes with SLVERR, and the grid index and the half
+       point stay as they were, unless the point was written before the reset took effect.
    * - ``axi_rst_n``
      - clears the register file, including the grid index and any half-written point.
        AXI ready outputs are low. A running batch finishes with its copied configuration,
@@ -476,8 +480,9 @@ The planned sizes are now 41,500 cells for the partition and 12,900 for the top,
 
 At N_I = 2 a batch holds up to 16 i-particles. It takes one cycle for the start, one cycle
 for each i-beat, two cycles for each j-beat (eight pairs a cycle), then the pipeline and the
-spine (about 30 cycles to the first result) and one cycle for each result with ``m_ready``
-high. The 16-particle power-virus batch of 10,000 j-particles spends 20,000 of its 20,100
+spine (about 30 cycles to the first result) and, with ``m_ready`` high, n + 2(c - 1) cycles
+of result drain for n results from c columns, since each further column's results come two
+cycles after the previous column's (16 results take 22 cycles). The 16-particle power-virus batch of 10,000 j-particles spends 20,000 of its 20,100
 cycles in the j-packet.
 
 Floorplan
@@ -727,7 +732,8 @@ nearest leaf to three spare flops lay under 1 um away with 32 to 38 registers, a
 made them 0.2 to 0.4 ps later at SS, with 0.5 to 0.9 ps more clock slew. A leaf 40 um away, the
 most that the coverage rule allows, would add about 7 ps to the new flop and 5 ps to its leaf
 (Elmore, at the flow's clock wire estimate), so the revision's hold is judged on its extracted
-layout. In revision 1 the two flops' leaves lie 10.9 and 1.7 um from their groups. A flop on a
+layout. In revision 1 of design 0x0EFA01 the two flops' leaves lay 10.9 and 1.7 um from their
+groups. A flop on a
 leaf that arrives well after the port reference needs its inputs from ports delayed for hold,
 and the group's buffers serve for that.
 
@@ -755,15 +761,16 @@ the DEF's cells, and lists the nets whose wires changed.
 
 A change of the partition runs the same stage with ``LEVEL=efa_part``. It needs a sign-off
 configuration of its own for the partition, with a ``[frozen]`` table, and views and flat
-timing rebuilt from it, which revision 1 did not need and which are not written yet. The
+timing rebuilt from it, which are not written yet. The
 revision's number is held in the top's ``ID``, so a partition change brings a top change with
 it. The ID bits are constants that synthesis folds into the read multiplexer, so each revision
-builds its bit from spare gates; tie cells kept for the revision bits would make that a change
-of one via, and are left for the next base layout.
+builds its bit from spare gates. Tie cells kept for the revision bits would make that a change
+of one via, and the base layout of design 0x0EFA02 has none.
 
 A functional change is first made to the specification, the RTL and the testbench as patches
-in ``eco/``, which ``eco/eco.mk`` applies to a copy in ``build/eco_src``. The base's RTL and
-scripts stay as they are, so that make rebuilds the base that the masks were made from. The
+in ``eco/``, which a make include applies to a copy in ``build/eco_src`` (``eco/eco.mk``, of
+revision 1 of design 0x0EFA01, which runs at commit 9ed691b). The base's RTL and scripts stay
+as they are, so that make rebuilds the base that the masks were made from. The
 patched RTL is synthesised as the reference for equivalence, and its netlist shows which
 registers and cones changed. The nets that the change must tap are found in the base's netlist
 with ``scripts/eco_trace.py``, which prints a net's driver cone and finds the nets that equal
