@@ -19,20 +19,20 @@ efa_top,bench_cycles,20068
 efa_top,bench_pairs_per_cycle,8
 efa_top,bench_workload_end_ns,49146
 efa_top,bench_workload_start_ns,30306
-efa_top,cell_area_um2,3627.34
+efa_top,cell_area_um2,3659.93
 efa_top,core_area_um2,128478
 efa_top,die_area_um2,232240
-efa_top,excepted_endpoints,114
+efa_top,excepted_endpoints,120
 efa_top,exceptions,10
 efa_top,gpairs_per_s,8.50159
-efa_top,hold_slack_ns,0.003684
+efa_top,hold_slack_ns,0.004238
 efa_top,max_delays_ns,0.941
 efa_top,period_ns,0.941
 efa_top,power_mw,477.455
-efa_top,setup_slack_ns,0.039287
-efa_top,synth_cells,12999
-efa_top,timed_endpoints,41301
-efa_top,wire_length_um,418059
+efa_top,setup_slack_ns,0.02584
+efa_top,synth_cells,12808
+efa_top,timed_endpoints,41343
+efa_top,wire_length_um,416488
 efa_top_eco,bench_cycles,20068
 efa_top_eco,bench_pairs_per_cycle,8
 efa_top_eco,bench_workload_end_ns,49146
