@@ -379,7 +379,7 @@ the partition testbench, since the top reads ``busy`` only while its loader or B
      - The valid bits are three stages deep, and a reset of three cycles or more flushes
        them. Every partition reset lasts at least three cycles.
 
-The top's mutant check, on the RTL of commit 2dd8cc0 with the top's testbench, catches 28 of
+The top's mutant check, on the RTL of commit a345162 with the top's testbench, catches 28 of
 30 mutants and 16 of 20 control mutants. Each of its six survivors was applied to a copy of
 the RTL and every bench run was repeated in Verilator: all pass. These copies, and the
 instrumented runs and sweeps quoted below, were scratch work and are not kept in the

@@ -10,13 +10,11 @@ the register file, the table loader, the memory BIST and the TAP. The core clock
 Signal pins stand on the south and north edges on M7 and on the west edge on M6. Power
 comes from bumps over the whole outline onto the block's M9 straps.
 
-Release 1.2 (commit 9ed691b) delivers metal revision 1 of the top on a base layout with spare
-cells. The base at both levels and the revision give ``SIGNOFF PASS`` at the release bars from a
-clean checkout, and the project's own checks pass (``runs/release_6.rst``; the figures are in
-``runs/release_5.rst``, the run of 1024eed, which this run repeats). The revision has
-the base's cells, places and base layers, so the outline, pins, clocking, power and scan below
-hold for both. Figures below are from release 1.1 (``runs/release_4.rst``) unless release 1.2
-or another commit is named; `Spare cells and metal revisions`_ gives what changed.
+Release 1.3 (commit a345162) delivers the base layout of design 0x0EFA02. Both levels give
+``SIGNOFF PASS`` at the release bars from a clean checkout, and the project's own checks pass
+(``runs/release_7.rst``). The clock, port and power figures of the top below are from that
+run. Where a figure comes from an earlier release, the release is named, and the partition's
+layout and figures are those of release 1.2 (``runs/release_5.rst``).
 
 Outline
 =======
@@ -116,27 +114,28 @@ functional figures.
      - FF (ps)
      - largest offset of a port register from the mean (SS, TT, FF)
    * - ``clk``, func and bist
-     - 462.8 (430.0 to 495.6)
-     - 381.2 (354.9 to 407.4)
-     - 338.8 (316.2 to 361.4)
-     - 10.6, 8.5, 7.5 ps
+     - 485.3 (451.2 to 519.4)
+     - 402.5 (375.4 to 429.6)
+     - 359.5 (336.0 to 383.0)
+     - 17.6, 11.8, 10.4 ps
    * - ``axi_clk``, func and bist
-     - 480.2 (447.5 to 513.0)
-     - 391.1 (365.3 to 417.0)
-     - 343.9 (321.7 to 366.2)
-     - 1.3, 1.4, 1.5 ps
+     - 505.4 (471.4 to 539.4)
+     - 414.4 (387.3 to 441.4)
+     - 366.0 (342.6 to 389.4)
+     - 0.9, 0.9, 1.0 ps
    * - ``tck``, every mode
-     - 78.5 (72.8 to 84.2)
-     - 57.7 (53.6 to 61.8)
-     - 46.5 (43.3 to 49.8)
-     - 40.1, 29.8, 23.7 ps (``tdo`` on the falling edge)
+     - 78.7 (72.9 to 84.4)
+     - 57.7 (53.3 to 62.1)
+     - 46.6 (43.1 to 50.0)
+     - 42.4, 30.1, 23.2 ps (``tdo`` on the falling edge)
 
 The tolerance that the budgets assume is the limit of sign-off's port skew check, 47.05 ps
 (5% of the period) for ``clk``, 94.1 ps for ``axi_clk`` and 2 ns for ``tck``, and the table's
 last column is what the block uses of it. The project's own arrival check on the same
-database (late arrivals at SS) puts the latest core register 498.5 ps after the pin against
-the 600 ps target, the latest AXI register at 497.5 ps against 715 ps, and the skew across the
-array at 33.9 ps against 100 ps.
+database (late arrivals at SS) puts the latest core register 531.2 ps after the pin against
+the 600 ps target, the latest AXI register at 517.3 ps against 715 ps, and the skew across the
+array at 53.8 ps against 100 ps. Partition 0 arrives about 20 ps after the far columns, because
+the west trunk net takes 6.8 um of M2 beside its column buffer.
 
 Port budgets
 ============
@@ -145,7 +144,7 @@ A budget is the delay outside the block, counted from the clock edge at the mean
 above. An external register clocked with the same latency sees the budget as given.
 Where the chip clocks it earlier or later, the difference comes out of or adds to the budget.
 At SS, for example, an ``s_data`` bit launched by one edge must reach its pin no later than
-462.8 + 425 = 887.8 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
+485.3 + 425 = 910.3 ps after that edge reaches the ``clk`` pin. Every minimum delay is 0.
 An input must therefore hold its value until the mean arrival of the edge that captures it,
 and an output changes no earlier than the mean arrival of the edge that launches it.
 
@@ -291,12 +290,12 @@ figure in this section is an estimate (see `Estimates`_).
      - current per rail
      - mean current per bump (VDD, VSS)
    * - 1x
-     - 480.1 mW (the top's own cells 10.35 mW, eight partitions at 58.71 mW)
-     - 686 mA
+     - 480.8 mW (the top's own cells 10.48 mW, eight partitions at 58.79 mW)
+     - 687 mA
      - 6.7 mA, 8.6 mA
    * - 1.25x
-     - 600.1 mW
-     - 857 mA
+     - 601.0 mW
+     - 859 mA
      - 8.4 mA, 10.7 mA
 
 The project's IR script (``make check-ir``) gives the static drop at 1.25 times that load.
@@ -310,29 +309,30 @@ The project's IR script (``make check-ir``) gives the static drop at 1.25 times 
      - VSS
      - share of the 3%
    * - partition, from its M6 pins
-     - 3e641d0
-     - 1.765 mV (0.252%)
-     - 1.896 mV (0.271%)
+     - a345162
+     - 2.165 mV (0.309%)
+     - 2.380 mV (0.340%)
      - 0.40%
    * - top, from the bumps to the partition pins
-     - 3e641d0
-     - 2.631 mV (0.376%)
-     - 3.669 mV (0.524%)
+     - a345162
+     - 2.901 mV (0.414%)
+     - 3.989 mV (0.570%)
      - 2.60%
    * - both levels
-     - 3e641d0
-     - 0.628%
-     - 0.795%
+     - a345162
+     - 0.724%
+     - 0.910%
      - 3%
 
-The worst top tiles of both rails lie at a leaf buffer of column 1's register tap in the
-spine, and the far column's VSS pins follow within 0.2 mV of the worst VSS tile, at 3.47 mV.
+The worst top tiles lie at leaf buffers of the register trees in the spine, under column 0
+on VDD and column 1 on VSS, and the far column's VSS pins follow at 3.48 mV. The partition's
+worst tile is a repair buffer in its port band.
 Maps and hot-spot lists are in ``doc/ir_drop.rst``. The chip's own grid and package drop come
 on top of these figures.
 
-The sign-off command's own IR check of the top now counts each partition's own power, the
-58.83 mW of the partition's sign-off run, beside the top's own 6.8 mW. At 1x it gives 1.616%
-(11.3 mV) on VDD and 2.001% (14.0 mV) on VSS, against its limit of 2.08%, which is the top's
+The sign-off command's own IR check of the top counts each partition's own power, the
+58.88 mW of the partition's sign-off run, beside the top's own 6.9 mW. At 1x it gives 1.618%
+(11.3 mV) on VDD and 2.003% (14.0 mV) on VSS, against its limit of 2.08%, which is the top's
 2.60% share taken back to 1x. The command puts each partition's current at one node, the grid
 node nearest the partition's centre, and that is where its worst drop lies on both rails (the
 node of partition 0, at x = 108.075 um). The project's script spreads each partition's current
@@ -413,7 +413,7 @@ shift simulation flushed every chain on the final netlists of the release.
 Shift runs at 100 MHz (10 ns) with ``scan_en`` and ``test_mode`` both high. ``test_mode``
 holds every clock gate open, the partitions' datapath gates and the AXI divider's gate
 included, so the AXI registers shift on ``clk``. Both inputs are low in functional use. In
-the shift mode of the release setup has +567.3 ps at SS and hold +3.2 ps at FF. Capture
+the shift mode of the release setup has +525.5 ps at SS and hold +4.4 ps at FF. Capture
 (``scan_en`` low, ``test_mode`` high) is not a mode of the sign-off and is not timed, and the
 equivalence checks compare the netlists only with ``scan_en`` low.
 
@@ -513,9 +513,9 @@ rest on it and are estimates:
 - Paths that start or end at an SRAM are timed at SS and FF from the typical view with 10%
   derates each way. They lie inside the partition. No port path of ``efa_top`` passes an
   SRAM, so the port budgets and clock figures above do not rest on them.
-- The SRAMs take 192 mW of the 480.1 mW load (8 x 3 mW in each partition). The partition's
-  sign-off run of the release gives 58.83 mW at TT, with the SRAMs' power from their Liberty,
-  within 0.2% of the 58.71 mW that the IR check takes with 3 mW each.
+- The SRAMs take 192 mW of the 480.8 mW load (8 x 3 mW in each partition). The partition's
+  sign-off run of the release gives 58.88 mW at TT, with the SRAMs' power from their Liberty,
+  within 0.2% of the 58.79 mW that the IR check takes with 3 mW each.
 - Every IR drop, rail current and bump current under `Power`_ follows from that load.
 - BIST on the SRAMs was simulated against the project's own model of the macro.
 
@@ -523,18 +523,17 @@ Sign-off state
 ==============
 
 Both levels pass their whole sign-off runs at the release bars in the release run of commit
-3e641d0 (``SIGNOFF PASS``, 28 checks for the partition and 29 for the top), and no miss is
-pending. The lock check was not applicable there, because the clean clone holds no locked
-copies of the limits. The partition has a worst setup slack of +19.3 ps at SS and a worst hold
-slack of +8.6 ps at FF over its modes. The top, with the partitions timed by their views, has
-+45.7 ps of setup at SS and +3.1 ps of hold at FF (func and bist, +3.2 ps in shift), with every
-port register of ``clk`` within 10.6 ps of the mean arrival in func and bist (18.1 ps in shift,
-against 0.5 ns) and no pin over the slew limit. The project's flat timing across both levels
-has +11.5 ps of setup at SS and +8.8 ps of hold at FF, and the partition's views agree with
-flat timing on every boundary path within 8.3 ps against a tolerance of 12 ps. The core clock
-reaches its latest register 498.5 ps after the pin. The project's other checks pass as well:
-utilization, scan shift and resets in four states at both levels, the BIST and TAP runs on the
-top's final netlists, and IR at 1.25 times the load.
+a345162 (``SIGNOFF PASS``, 29 checks for the partition and 30 for the top, lock and the top's
+``levels`` among them), and no miss is pending. The partition has a worst setup slack of
++23.5 ps at SS and a worst hold slack of +10.2 ps at FF over its modes. The top, with the
+partitions timed by their views, has +25.8 ps of setup at SS and +4.2 ps of hold at FF (func
+and bist, +4.4 ps in shift), with every port register of ``clk`` within 17.6 ps of the mean
+arrival and no pin over the slew limit. The project's flat timing across both levels has
++11.4 ps of setup at SS and +10.8 ps of hold at FF, and the partition's views agree with flat
+timing on every boundary path within 10.6 ps against a tolerance of 12 ps. The core clock
+reaches its latest register 531.2 ps after the pin. The project's other checks pass as well:
+utilization, spare coverage, scan shift and resets in four states at both levels, the BIST and
+TAP runs on the top's final netlists, and IR at 1.25 times the load.
 
 Hand-off views
 ==============
@@ -606,10 +605,10 @@ clock:
 - An output delay counts from the reference's late arrival in a setup check and from its
   early arrival in a hold check. A virtual clock gives the opposite, so each output's maximum
   delay in the hand-off file is lower, and its minimum higher, than its budget by the
-  reference's early to late spread (65.6 ps for ``clk`` at SS).
+  reference's early to late spread (68.3 ps for ``clk`` at SS).
 - An input delay of ``axi_clk``, whose reference path begins at the clock port, earns
   reconvergence credit for the clock path that the reference shares with the AXI registers
-  (55.9 ps at SS). The hand-off file gives that credit to the AXI inputs in the same way.
+  (55.9 ps at SS at release 1.1). The hand-off file gives that credit to the AXI inputs in the same way.
   The inputs of ``clk`` and ``tck`` earn none.
 
 The hand-off target applies each file alone to the final netlist and SPEF, in the open timer

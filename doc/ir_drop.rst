@@ -7,8 +7,39 @@ Static IR drop is judged at 1.25 times the power-virus load: the workload run of
 activity, with each SRAM set to exactly 3 mW. Power is taken at TT (0.7 V) and the drop is
 solved at 1x and scaled by 1.25, which is exact for a static drop. The 3% per rail is shared
 as 0.40% inside a partition, from its M6 pins, and 2.60% in the top, from the bumps to the
-partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run are
-in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in ``doc/ir/estimate``.
+partition pins (``make check-ir``, ``scripts/ir_drop.tcl``). The maps of the release run of
+commit a345162 are in ``doc/ir``, and the maps of the grid trial of commit 1a27344 are in
+``doc/ir/estimate``.
+
+Release 1.3, commit a345162
+===========================
+
+The release run of design 0x0EFA02 (``runs/release_7.rst``) gives at 1.25 times the load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - partition
+     - 2.165 mV (0.309%), tile 140,115
+     - 2.380 mV (0.340%), tile 140,115
+     - 0.40%
+   * - top
+     - 2.901 mV (0.414%), tile 80,125
+     - 3.989 mV (0.570%), tile 315,150
+     - 2.60%
+   * - both levels
+     - 0.724%
+     - 0.910%
+     - 3%
+
+The partition's worst tile on both rails is a repair buffer in its port band (``rebuffer2101``,
+BUFx6f), and the top's are leaf buffers of the spine's register trees. All 42 hot spots of
+release 1.0 are cleared against that run's bars (``runs/release_7/ir_hot_spots_*.txt``). The
+sign-off command gives the top 1.618% on VDD and 2.003% on VSS at 1x (limit 2.08%).
 
 Partition straps by query, commit 3e641d0
 =========================================

@@ -36,3 +36,7 @@ release_5,1024eed,efa_top_eco,metal-only ECO and whole sign-off at the release b
 release_6,9ed691b,efa_part,whole sign-off at the release bars,0.0235,0.0,0.0102,0,0,,"SIGNOFF PASS, 29 checks with lock; every sign-off figure and input hash as in release_5 (GDS equal without its date records)"
 release_6,9ed691b,efa_top,whole sign-off at the release bars,0.0393,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 30 checks with levels and lock; every sign-off figure as in release_5"
 release_6,9ed691b,efa_top_eco,metal-only ECO and whole sign-off at the release bars,0.0394,0.0,0.0037,0,0,3627,"SIGNOFF PASS, 31 checks with frozen; check-metal-only PASS; hand-off within 0.1 ps of sign-off; make release exit 0 in 218 min"
+efa_top_resets_1,e2eb19a,efa_top,routed; sign-off timing only,-0.0495,,-0.0003,0,0,,"reset and request repairs; 64 input-stream registers miss setup at SS through s_valid's hold delay buffer and hold buffers at their D pins; not carried further"
+efa_top_resets_2,59aefb3,efa_top,routed; sign-off timing only,0.0258,0.0,0.0042,0,0,3660,"s_valid drives only the valid flags; every mode and corner met; figures recorded in runs/signoff.csv"
+release_7,a345162,efa_part,whole sign-off at the release bars,0.0235,0.0,0.0102,0,0,,"SIGNOFF PASS, 29 checks with lock; RTL and scripts as at release 1.2, every sign-off figure equal"
+release_7,a345162,efa_top,whole sign-off at the release bars,0.0258,0.0,0.0042,0,0,3660,"SIGNOFF PASS, 30 checks with levels and lock; design 0x0EFA02 base; own checks pass; 42 of 42 release 1.0 hot spots cleared; hand-off within 0.1 ps; make release exit 0 in 137 min"
