@@ -185,8 +185,7 @@ Resets
 
 The three resets are active low and asynchronous at the pins. ``rst_n`` and ``axi_rst_n``
 are sampled by two-flop synchronizers, and every register of the core and AXI domains is
-reset synchronously, so ``clk`` must run while they are asserted. ``axi_rst_n`` is the
-ARESETn of the AXI4-Lite interface and resets the host's master with the register file. ``trst_n`` resets the TAP
+reset synchronously, so ``clk`` must run while they are asserted. ``trst_n`` resets the TAP
 asynchronously. The paths below are read from the RTL.
 
 .. list-table::
@@ -240,6 +239,8 @@ reset.
      - clears the register file, including the table's grid index. AXI ready outputs are low.
        A running batch finishes with its copied configuration, and a new batch's first beat
        waits until the AXI domain is out of reset. ``BATCH_COUNT`` and ``J_COUNT`` are kept.
+       ``axi_rst_n`` is the ARESETn of the AXI4-Lite interface and resets the host's master
+       with the register file.
    * - ``trst_n``
      - returns the TAP to Test-Logic-Reset with IDCODE selected and never starts BIST. The
        core and a running BIST are left alone.

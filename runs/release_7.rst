@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Release 1.3: reset and request repairs, base layout of design 0x0EFA02
-=====================================================================
+======================================================================
 
 Simulation of the delivered top (metal revision 1 of design 0x0EFA01) showed three defects of
 ``efa_top`` with legal input. They were repaired in the RTL and the top was laid out again as a
